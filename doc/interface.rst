@@ -81,7 +81,7 @@ Ports
    * - ``core_rst_n``, ``ring_rst_n``
      - in
      - async
-     - core and ring resets, active low; both low together is a power-on reset
+     - core and ring resets, active low; any time during which both are low is a power-on reset
    * - ``test_mode``, ``scan_en``
      - in
      - static, clk_scan
@@ -205,7 +205,8 @@ data in entry order.
 A start command arms the sequencer. At the first edge S at which the
 ``frame_sync`` port register captures a 1 while armed, the frame named by the
 command begins: entry 0 is read at edge S+1, issues at S+3 and has its access
-edge at S+5.
+edge at S+5. A pulse has no effect on an engine that is not armed, so every
+engine is armed before the pulse that starts them together.
 
 Relay forwarding
 ----------------
@@ -253,7 +254,9 @@ equal those of the entry that this engine issued ``rx_lag`` entries before the
 receiving entry (``rx_lag`` is a ring register, 0 to 15). Because all engines run
 the same frame length and start on the same ``frame_sync`` pulse, this is the
 sender's slot when the link takes ``rx_lag`` slots from transmit to receive
-(``rx_lag`` is the link latency in cycles plus 4). An entry issued fewer than
+(``rx_lag`` is the number of cycles from the edge that loads the sender's
+transmit port register to the edge that loads this block's receive port
+register, plus 4). An entry issued fewer than
 ``rx_lag`` entries after the last core reset has no reference, and its
 receives are mismatches.
 
@@ -350,7 +353,9 @@ only after a start command, and fill it before the frame starts. Each entry with
 a fabric-in beat takes the oldest beat at issue. At one beat per slot the FIFO
 holds five beats, so the fabric may withhold a beat in up to four cycles; each
 slot without a fabric-in beat earns one cycle back, up to a full FIFO. A fifth
-missed cycle stops the frame with code 9 before any beat is lost.
+missed cycle stops the frame with code 9 before any beat is lost. Beats left in
+the FIFO when the sequencer stops stay there for the next frame, across a rate
+change too. Only a core reset empties the FIFO.
 
 ``fab_out_tvalid`` and ``fab_out_tdata`` come from a ten-place fabric-out FIFO.
 A place is taken at issue and freed at the edge where its beat is transferred.
@@ -460,7 +465,7 @@ A rate change is accepted only with every port idle: no transmit, no fabric-out
 beat, ``fab_in_tready`` low (the sequencer is not armed) and no credit owed.
 The clock mux then stops the old clock on its falling edge and starts the new
 one on its own, so that no high or low phase of clk_core is shorter than half a
-clk_a period. Status shows the switch in progress for 64 cycles, during which
+clk_a period. Status shows the switch in progress for 64 clk_core cycles, during which
 another rate command is refused. The ports stay idle until the next start
 command, which the system sends only when every engine and its fabric have
 switched.

@@ -1,0 +1,124 @@
+Babaxa-XCH design review
+========================
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Only faults shown with a failing case were kept.
+Rows DR-01 to DR-11 come from that review, and their fixes are in the plan and
+the interface specification. Rows DR-12 to DR-17 come from a second review of
+the revised design, and their fixes are in *Babaxa-XCH interface*. Names in
+literal type are testbench runs, and the others are project scripts or flow
+steps. A row stays open until the run that covers it has passed on the current
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 16 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-01
+     - A fabric-out beat in every slot overflows a two-beat skid buffer after two short ``fab_out_tready`` drops, with six beats already committed. One missing fabric-in beat stops the frame.
+     - serious
+     - Fabric FIFOs in flops, places reserved at issue counting beats in flight, fabric-in filled before the frame starts, stall budget stated.
+     - ``stalls``
+     - open
+   * - DR-02
+     - A local flit has no sideband and a relayed flit no release slot, since the entry has no field for them. The first relay read stops the frame.
+     - serious
+     - The relay forms the release slot at write from the slot time and a 6-bit padding count. The fabric lanes share one address. The block forms every transmitted sideband.
+     - ``relay``, ``receive``
+     - open
+   * - DR-03
+     - Commands cross the ring with a cycle of uncertainty, so two engines swap one frame apart, or a swap inside the read-ahead mixes two schedules in a frame.
+     - serious
+     - A frame counter. Commands name their frame and are written ahead. The swap is decided where the read-ahead enters that frame.
+     - ``swap``
+     - open
+   * - DR-04
+     - The sustained pattern names each link once to transmit and once to receive, which one shared link check counts as a conflict in every slot.
+     - moderate
+     - Transmit links and receive links are checked apart (codes 3 and 4).
+     - ``workload``, ``conflicts``
+     - open
+   * - DR-05
+     - With accesses at different edges, a relay write of slot s and a relay read of slot s+5 meet in one single-port macro, which no per-entry check sees.
+     - moderate
+     - Every access of an entry happens at one edge, and the receive and transmit offsets are specified.
+     - ``random``, with the SRAM models asserting one access per cycle
+     - open
+   * - DR-06
+     - A ring reset alone flips the request toggle and the core runs a phantom command. A core reset alone makes the core repeat the last command.
+     - serious
+     - Each reset is synchronized into the other domain and clears that domain's half of every handshake. Schedule writes carry absolute addresses.
+     - ``core_reset``, ``ring_reset``
+     - open
+   * - DR-07
+     - A core reset returns the rate to full while the link layer stays at the compatibility rate. A mux reset released on clk_core can stop clk_core, leave it unknown, or cut a clk_b high phase to about 180 ps.
+     - serious
+     - Only a power-on reset resets the rate and the mux. The mux reset is released on clk_a and clk_b with the select forced to clk_a.
+     - ``core_reset`` at the compatibility rate with the phase checker, four-state simulation
+     - open
+   * - DR-08
+     - After a core reset alone the link layer keeps sending and loses its credits, or late credits overflow its buffer. Credits are checked without the flits in flight.
+     - serious
+     - The link layer's credit state resets with ``core_rst_n``, counters take the initial credit, nothing is sent for 16 cycles, and credits are taken at issue.
+     - ``credits``, ``core_reset``
+     - open
+   * - DR-09
+     - The bands and macro columns add up to 215 to 225 um in a 205 um core, and side-by-side schedule macros hide one macro's pins.
+     - serious
+     - The schedule macros are stacked against the west side of the macro column, and the logic bands come to 100 um.
+     - first placement and the floorplan check in CI
+     - open
+   * - DR-10
+     - The mux takes 66 to 87 ps instead of 45, an H-tree is no faster per micron than the trunk, and insertion reaches 376 to 396 ps before derate.
+     - serious
+     - One AO222 output stage, one centre split, clock gates at the leaves, 333 ps nominal, and a trial tree of at most 330 ps before the outline is frozen.
+     - trial clock tree and the insertion script at SS in both rate modes
+     - open
+   * - DR-11
+     - At 3.6 W/mm2 and a 50 um bump pitch per rail, the only grid measured on the kit scales to 2.9 to 6% static drop.
+     - serious
+     - A grid sized for that density, sources spread over each pad, clock gating on large register groups, and a trial under 2% before the grid is frozen.
+     - trial IR analysis, then the sign-off IR check
+     - open
+   * - DR-12
+     - Start commands reach the engines over the asynchronous ring at different times, and the engines' frames begin on different slots.
+     - serious
+     - The ``frame_sync`` input. A start only arms, and the frame begins at the next ``frame_sync`` pulse.
+     - ``receive``, with two engines' starts sent at different times
+     - open
+   * - DR-13
+     - A release slot formed from the entry index is wrong across the end of a frame shorter than 256 entries.
+     - serious
+     - An 8-bit slot time that does not restart at the frame end.
+     - ``relay``
+     - open
+   * - DR-14
+     - After a core reset alone, fabric-in beats left over from the abandoned frame are written as the next frame's data.
+     - serious
+     - The fabric endpoints reset with ``core_rst_n``, streams restart at a frame's first beat, and each entry's ``fin_last`` must match the beat's tlast (code 10).
+     - ``core_reset``
+     - open
+   * - DR-15
+     - A rate change accepted while a port can still transfer loses or duplicates a beat or a flit.
+     - serious
+     - The rate command is taken only when stopped and not armed, with nothing in flight, the fabric-out FIFO empty and every credit back. ``fab_in_tready`` is high only while armed or running.
+     - ``rate``, rate-switch simulation
+     - open
+   * - DR-16
+     - A reset of one domain alone makes the other domain repeat a command or take the reset as data.
+     - serious
+     - Each reset reaches the other domain only through a synchronizer, and a domain holds its half of each handshake cleared until the other has seen the reset end.
+     - ``core_reset``, ``ring_reset``
+     - open
+   * - DR-17
+     - A four-beat fabric-out FIFO cannot keep one beat per slot, because six beats are in flight from issue until the freed place is seen, and cannot take four stall cycles either.
+     - serious
+     - Ten places for fabric-out and six for fabric-in.
+     - ``workload``, ``stalls``
+     - open
