@@ -388,11 +388,13 @@ with a header word.
      - register address
 
 A read addressed to this node is replaced on the ring by a read response with
-hop count 0 and the register's value as its data word. Every node forwards
+hop count 0 and the register's value as its data word. The response takes the
+word slot after the read as well, so the ring controller leaves that slot
+empty; a word sent there is lost. Every node forwards
 read responses unchanged, so they reach the ring controller. A write addressed
 to this node is taken off the ring. Packets of other operations are forwarded
-unchanged. During a ring reset the node takes no word and ``ring_out_valid`` is
-low.
+unchanged, as one-word packets. During a ring reset the node takes no word and
+``ring_out_valid`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +426,9 @@ low.
      - [15:0] commands executed since the last core reset, [31:16] zero
 
 A write to CMD while the previous command is still busy, or to SCHED_DATA
-while busy, is ignored. The status registers are refreshed from the core
+while busy, is ignored. Busy stays high for about three ring cycles after
+either reset ends, so the controller reads STATUS0 and waits for busy to clear
+after a reset. The status registers are refreshed from the core
 continuously, a few ring cycles behind it. Reads of unused addresses return
 zero, and writes to them are ignored.
 
@@ -494,7 +498,8 @@ that domain's half of every ring handshake. A domain leaves its handshake reset
 only after the other domain has seen the reset end, so no handshake sees a
 toggle that only one side's reset made. A command is therefore executed at
 most once whatever the reset timing. Ring registers hold CONFIG across a core
-reset.
+reset. A ring reset clears every ring register, CONFIG included, so CONFIG is
+written again before the next core reset.
 
 After ``core_rst_n`` rises, the block takes no flit, beat or ring command for
 the first 16 clk_core cycles, and the link layer and fabric, which are reset
