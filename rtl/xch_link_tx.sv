@@ -1,0 +1,73 @@
+module xch_link_tx
+  import xch_pkg::*;
+#(
+  parameter int LINK = 0
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 out_enable,
+  input  logic                 tx_credit,
+  input  logic [7:0]           config_credit,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  entry_t               check_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                 issue_now,
+  input  logic                 load_valid,
+  input  logic [FLIT_BITS-1:0] load_flit,
+  input  logic [SIDE_BITS-1:0] load_side,
+  output logic [FLIT_BITS-1:0] tx_flit,
+  output logic [SIDE_BITS-1:0] tx_side,
+  output logic                 tx_valid,
+  output logic                 credit_available,
+  output logic                 credit_full
+);
+
+  localparam logic [1:0] THIS_LINK = 2'(LINK);
+
+  // port registers, loaded at A+2
+  logic valid_q;
+
+  always_ff @(posedge clk) begin
+    tx_flit <= load_flit;
+    tx_side <= load_side;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      valid_q <= 1'b0;
+    else
+      valid_q <= load_valid;
+  end
+
+  assign tx_valid = valid_q & out_enable;
+
+  // transmits of the entry under check on this link
+  logic transmit;
+
+  assign transmit = (check_entry.tx0.valid & (check_entry.tx0.link == THIS_LINK)) | (check_entry.tx1.valid & (check_entry.tx1.link == THIS_LINK)) | (check_entry.rr0.valid & (check_entry.rr0.link == THIS_LINK)) | (check_entry.rr1.valid & (check_entry.rr1.link == THIS_LINK));
+
+  // credit counter
+  // A returned credit counts from the edge that takes it into credit_q, so the
+  // count is counter_q plus credit_q and no adder sits between pin and register.
+  logic credit_q;
+  logic [7:0] counter_q;
+  logic [7:0] count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_q <= 1'b0;
+      counter_q <= config_credit;
+    end else begin
+      credit_q <= tx_credit;
+      counter_q <= counter_q + 8'(credit_q) - 8'(issue_now & transmit);
+    end
+  end
+
+  assign count = counter_q + 8'(credit_q);
+  assign credit_available = (counter_q != 8'd0) | credit_q;
+  assign credit_full = count == config_credit;
+
+  a_transmit_with_credit : assert property (@(posedge clk) disable iff (rst) issue_now & transmit |-> credit_available)
+    else $error("link %0d: transmit issued without credit", LINK);
+
+endmodule
