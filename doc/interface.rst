@@ -322,12 +322,15 @@ checks are:
 Codes 1 to 11 stop the frame before the entry issues. Codes 12 to 14 are found
 in the cycle after the receive port registers are loaded, so the entry with the
 bad receive and the next entry complete, and the frame stops before the entry
-after that. Where several checks fail in one cycle, status holds the lowest
-code. A transmit and a receive on the same link in one entry are not a
+after that. Status then gives the index of the first entry that did not issue.
+Receive errors are found in every state but a stop by error, so a flit that
+arrives while the sequencer is stopped or armed stops it too. Where several
+checks fail in one cycle, status holds the lowest code. A transmit and a receive on the same link in one entry are not a
 conflict. The same bank in two different entries is not a conflict.
 
 Once stopped with an error, the sequencer stays stopped until a core reset,
-which is the recovery from any frame stop.
+which is the recovery from any frame stop. A buffer without an end bit in its
+256 entries runs as one endless frame, and its frame counter does not advance.
 
 Credits
 -------
@@ -459,7 +462,9 @@ Commands
      - sets clk_core to ``rate``. Taken only when the sequencer is stopped without error, not armed, with its frame counter equal to ``frame``, with no issued entry still in flight, the fabric-out FIFO empty and every credit counter at its initial value; refused otherwise.
 
 A later stop or swap replaces one that has not yet taken effect. Every command
-is acknowledged. A refused command changes nothing but the refused flag. The
+is acknowledged. A refused command changes nothing but the refused flag.
+An unknown command code is refused. A stop is refused while stopped. A swap is
+never refused. The
 count of commands executed counts the commands that were not refused.
 
 Rate change
@@ -486,7 +491,7 @@ Resets
    * - power-on (both resets low at once)
      - everything below, and the rate returns to full and the clock mux restarts on clk_a
    * - ``core_rst_n`` alone
-     - the frame is abandoned; the sequencer stops with frame counter 0, slot time 0 and no error; relay buffers, FIFOs, history and pointers empty; credit counters take the initial credit; the core half of each ring handshake clears. Schedule and bank contents and the rate are kept. During the reset ``fab_in_tready``, every valid output and every credit output are low, and no received flit or beat is taken.
+     - the frame is abandoned; the sequencer stops with frame counter 0, slot time 0, buffer 0 active and no error; relay buffers, FIFOs, history and pointers empty; credit counters take the initial credit; the core half of each ring handshake clears. Schedule and bank contents and the rate are kept. During the reset ``fab_in_tready``, every valid output and every credit output are low, and no received flit or beat is taken.
    * - ``ring_rst_n`` alone
      - the ring node, its registers and the ring half of each handshake reset. The core keeps running. A command or staging write not yet sent is lost; a command already sent is executed once.
    * - ``test_mode`` high
