@@ -46,6 +46,12 @@ the fabric must therefore run at the block's rate from the same PLL, with
 their own insertion matched, and must meet 40% (links) and 50% (fabric) of the
 period as the block does. ``frame_sync`` is synchronous to clk_core.
 
+Both PLLs must run while the resets are held low at power-on. The mux's enable
+flops clear on the falling edges of their own clocks, so a clk_b that is
+stopped through power-on leaves clk_core unknown in simulation and can hold the
+mux on the dead clock in silicon (seen in the four-state run with clk_b held
+low).
+
 Slots and frames
 ----------------
 
