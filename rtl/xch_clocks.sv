@@ -93,7 +93,11 @@ module xch_clocks (
   end
 
   assign extending = extension_count != 5'd16;
-  assign core_rst = core_rst_synced | (extending & ~test_mode);
+
+  // registered because it reaches about 700 control registers
+  always_ff @(posedge clk_core) begin
+    core_rst <= core_rst_synced | (extending & ~test_mode);
+  end
 
   // reset handshakes between the domains
   // each domain keeps a reset flag until the other domain has taken it, and
