@@ -1,0 +1,60 @@
+export DESIGN_NAME = xch
+export DESIGN_NICKNAME = xch
+export PLATFORM = asap7
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# synthesis hand-off
+export XCH_NETLIST ?= $(PROJECT_DIR)/build/synth/xch.v
+export XCH_SDC ?= $(PROJECT_DIR)/constraints/xch_flow.sdc
+export SYNTH_NETLIST_FILES = $(XCH_NETLIST)
+export SDC_FILE = $(XCH_SDC)
+
+# threads and seed
+export NUM_CORES = 8
+export OR_SEED = 7
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_MASTERS = fakeram7_256x256 fakeram_256x128 fakeram7_64x256
+SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export ADDITIONAL_LEFS += $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS += $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# floorplan
+export XCH_UTILIZATION = 48
+export XCH_ASPECT_RATIO = 2
+export XCH_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# macros, keep-outs and taps
+export XCH_MACRO_CHANNEL = 10
+export XCH_MACRO_HALO = 2.16
+export XCH_TAP_DISTANCE = 25
+export XCH_TAP_REACH = 30
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# The macro script places the taps once its keep-outs are known, so the
+# flow's own tap step does nothing.
+export TAPCELL_TCL = $(SCRIPTS_DIR)/noop.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export XCH_SCAN_CHAINS = 16
+
+# routing layers
+# Signals stay on M7 and below, as M8 and M9 carry only power. M1 holds the
+# cells' pins and is reached from M2, so routing starts there.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
