@@ -1,0 +1,37 @@
+include = "signoff/xch.limits.toml"
+design = "design.json"
+
+# modes
+[[mode]]
+name = "full"
+sdc = ["constraints/xch_full.sdc"]
+
+[[mode]]
+name = "compat"
+sdc = ["constraints/xch_compat.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xch_shift.sdc"]
+
+[files]
+synth = "build/synth/xch.v"
+
+# SRAM macros with the project's behavioural models
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties the scan outputs low"
