@@ -429,9 +429,11 @@ unchanged, as one-word packets. During a ring reset the node takes no word and
      - [15:0] commands executed since the last core reset, [31:16] zero
 
 A write to CMD while the previous command is still busy, or to SCHED_DATA
-while busy, is ignored. Busy stays high for about three ring cycles after
-either reset ends, so the controller reads STATUS0 and waits for busy to clear
-after a reset. The status registers are refreshed from the core
+while busy, is ignored. Busy is also high while either reset, or the clearing
+of the ring handshakes that follows it, is in progress, which lasts until about
+four ring cycles after the end of the reset is seen in the ring domain. After a
+reset the controller therefore reads STATUS0 and waits for busy to clear
+before it writes a command. The status registers are refreshed from the core
 continuously, a few ring cycles behind it. Reads of unused addresses return
 zero, and writes to them are ignored.
 
