@@ -224,9 +224,14 @@ leaves the transmit port register ``6 + padding`` cycles after it was in the
 receive port register.
 
 The head's release slot is held in a register, so the release decision at issue
-is an 8-bit compare, the fill check and a pointer increment. Relay places are
-taken and released at issue, in entry order, and the data follows at the access
-edge.
+is an 8-bit compare, the fill check and a pointer increment. The relay's copy of
+the slot time equals the slot time of the entry under check. The release slot
+is formed from the issuing entry's slot time, and a flit written into an empty
+buffer becomes the head at once. Relay places are taken and released at issue,
+in entry order, and the data follows at the access edge. The flits of one
+buffer must have increasing release slots, since they leave in the order they
+were written. A head that is not read in its release slot stops the frame
+(code 6), so no flit can wait 256 slots and pass the 8-bit compare late.
 
 Sideband
 --------
@@ -293,7 +298,7 @@ checks are:
      - a relay read names an empty relay buffer
    * - 6
      - relay mistimed
-     - a relay read's head flit has a release slot other than the entry's slot time (early or late)
+     - a relay read's head flit has a release slot other than the entry's slot time (early or late), or a buffer's head flit reaches its release slot in an entry that does not read that buffer (late)
    * - 7
      - relay full
      - a relay write names a buffer that holds 64 flits
@@ -322,7 +327,8 @@ checks are:
 Codes 1 to 11 stop the frame before the entry issues. Codes 12 to 14 are found
 in the cycle after the receive port registers are loaded, so the entry with the
 bad receive and the next entry complete, and the frame stops before the entry
-after that. Status then gives the index of the first entry that did not issue.
+after that, never later: a relay write with a bad receive and padding 0 can be
+read two entries later, and that read must not issue. Status then gives the index of the first entry that did not issue.
 Receive errors are found in every state but a stop by error, so a flit that
 arrives while the sequencer is stopped or armed stops it too. Where several
 checks fail in one cycle, status holds the lowest code. A transmit and a receive on the same link in one entry are not a
@@ -340,7 +346,13 @@ Each transmit link has an 8-bit credit counter. It is set to the initial credit
 transmit on the link (local or relay read), and rises by one at each edge where
 ``linkN_tx_credit`` is high. A transmit is checked against the counter's value
 at issue, so a credit arriving in the same cycle is used from the next cycle
-on. The link layer never returns more credits than it was given.
+on. The link layer never returns more credits than it was given, and the
+initial credit is at most the number of places in the link layer's transmit
+buffer. The counters take the initial credit only during a core reset, so a
+new CONFIG credit takes effect at the next core reset, and until then a rate
+command, which compares every counter with CONFIG, is refused. A core reset
+also empties the link layer's transmit buffer and cancels every credit it
+owes, because the link layer is reset with ``core_rst_n``.
 
 On the receive side the block takes every flit in the cycle it arrives.
 ``linkN_rx_credit`` is high for one cycle, one cycle after each flit is taken,
@@ -468,6 +480,23 @@ is acknowledged. A refused command changes nothing but the refused flag.
 An unknown command code is refused. A stop is refused while stopped. A swap is
 never refused. The
 count of commands executed counts the commands that were not refused.
+
+Starting and stopping
+---------------------
+
+A flit sent in the last ``rx_lag`` entries of a frame is received in the next
+frame, and a relay flit can be released in the next frame too. The frames at
+either side of a start or a stop must therefore be compiled for it, and the
+swap command puts such a frame in place:
+
+* The first frame after a start has no receive in its first ``rx_lag``
+  entries, because no engine transmitted before it, and no relay read of a
+  flit written before the start. After a core reset the stamp history is empty,
+  so these receives would be mismatches in any case.
+* The last frame before a stop has no transmit in its last ``rx_lag`` entries
+  and releases every relay flit that it writes. A flit that arrives after the
+  sequencer stopped is a receive unexpected (code 14), and relay flits still
+  held after a stop stay in their buffer until a core reset.
 
 Rate change
 -----------
