@@ -143,7 +143,11 @@ module xch_clocks (
   assign ring_rst_at_core = ring_rst_seen_core | core_handshake_reset | core_rst_echo;
 
   // port enables
-  assign core_out_enable = core_rst_n & ~core_rst;
-  assign ring_out_enable = ring_rst_n & ~ring_rst;
+  // The valid, ready and credit registers are cleared by the synchronized
+  // resets, so only the raw pins gate the outputs: that covers the cycles
+  // before a synchronizer sees the reset, and keeps the corner's reset
+  // registers off the port paths.
+  assign core_out_enable = core_rst_n;
+  assign ring_out_enable = ring_rst_n;
 
 endmodule
