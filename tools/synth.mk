@@ -17,7 +17,7 @@ print("set include_dirs {%s}" % " ".join(design.get("inc") or []))
 print("set defines {%s}" % " ".join(defines))
 endef
 
-.PHONY: synth eqcheck-synth eqcheck-place
+.PHONY: synth equiv-synth equiv-place
 
 synth: $(SYNTH_DIR)/xch.v
 
@@ -39,7 +39,7 @@ comma := ,
 EQCHECK_LIBERTY := $(subst $(empty) $(empty),$(comma) ,$(patsubst %,'%',$(EQCHECK_LIBS)))
 EQCHECK_JOB = sed -e "s|@LIBERTY@|$(EQCHECK_LIBERTY)|" -e "s|@CONSTANTS@|$(1)|" tools/eqcheck/xch.yaml.in
 
-eqcheck-synth: $(SYNTH_DIR)/xch.v
+equiv-synth: $(SYNTH_DIR)/xch.v
 	rm -rf $(BUILD)/eqcheck/synth
 	mkdir -p $(BUILD)/eqcheck/synth/in
 	cp -r $(SYNTH_DIR)/xch.v $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(BUILD)/eqcheck/synth/in/
@@ -49,7 +49,7 @@ eqcheck-synth: $(SYNTH_DIR)/xch.v
 # The placed netlist has scan: scan_en is held off, and the scan outputs are taken off both designs.
 PLACED_NETLIST ?= $(BUILD)/pnr/xch_placed.v
 
-eqcheck-place: $(SYNTH_DIR)/xch.v $(PLACED_NETLIST)
+equiv-place: $(SYNTH_DIR)/xch.v $(PLACED_NETLIST)
 	rm -rf $(BUILD)/eqcheck/place
 	mkdir -p $(BUILD)/eqcheck/place/in
 	gatesyn ref --top xch $(foreach lib,$(EQCHECK_LIBS),--lib $(lib)) \
