@@ -1,5 +1,6 @@
 import argparse
 import copy
+import itertools
 import os
 import random
 import sys
@@ -7,7 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from xch_model import (  # noqa: E402
-    ARMED, CMD_RATE, CMD_START, CMD_STOP, CMD_SWAP, CMD_WRITE_ENTRY, FAILED, LINKS,
+    ARMED, CMD_RATE, CMD_START, CMD_STOP, CMD_SWAP, CMD_WRITE_ENTRY, FAILED, LINKS, RELAYS,
     REG_CMD, REG_CONFIG, REG_SCHED_DATA, REG_STATUS0, REG_STATUS1, STOPPED,
     Engine, Entry, Fabric, Local, ModelError, PhaseSpec, RelayRead, RelayWrite,
     command_word)
@@ -39,6 +40,7 @@ OP_CASE = 0x14
 OP_WAIT_CORE_REL = 0x15
 OP_SOURCE_NEXT = 0x16
 OP_QUIET_PROBE = 0x17
+OP_FIRST_READ = 0x18
 
 FLAG_START = 1
 FLAG_POLL = 2
@@ -84,9 +86,17 @@ class Case:
         self.link_capacity = None
         self.pending_capacity = None
         self.peer_credits = 4
+        self.command_register = 0
 
     def op(self, code, a=0, b=0, c=0, d=0):
         self.ops.append((code, a, b, c, d))
+        # the ring's CMD register keeps the last write that it took
+        if code in (OP_POWER_ON, OP_RING_RESET, OP_RING_RESET_CMD):
+            self.command_register = 0
+        elif code == OP_RING_WRITE and a & 0xFFFF == REG_CMD:
+            self.command_register = b
+        elif code == OP_CORE_RESET_CMD:
+            self.command_register = d
 
     def core_cycles(self, ring_cycles):
         return int(ring_cycles * RING_NS / PERIOD_NS[self.clock]) + 1
@@ -114,12 +124,14 @@ class Case:
             self.model.set_link_capacity(capacity)
             self.link_capacity = capacity
 
-    def core_reset(self, length=8, probe=False):
+    def core_reset(self, length=8, probe=False, first_read=False):
         self._capacity_at_reset()
         if probe:
             self.op(OP_QUIET_PROBE)
         self.op(OP_CORE_RESET, NOW, NOW, length)
         self.model.reset_core()
+        if first_read:
+            self.op(OP_FIRST_READ)
         self.op(OP_WAIT_RING, SETTLE_RING)
 
     # ring commands
@@ -421,6 +433,17 @@ def prologue(case, credit, lag, capacity=None, peer=4):
     case.core_reset()
 
 
+def load_changes(case, buffer, entries):
+    for index, entry in enumerate(entries):
+        if case.model.schedule[buffer][index] != entry.pack():
+            case.write_entry(buffer, index, entry)
+
+
+def use_buffer(case, buffer):
+    if case.model.active != buffer:
+        case.command(CMD_SWAP, frame=case.model.frame)
+
+
 def fail_and_recover(case, length=6):
     case.expect_status()
     case.core_reset(length)
@@ -619,6 +642,45 @@ def within_budget(case, start, frames, stalls, busy, delays, pauses):
     return model.state == STOPPED and model.code == 0
 
 
+def conflict_pairs():
+    """Entries in which exactly one pair of accesses conflicts, with the code that they stop with."""
+    pairs = []
+    banks = ("tx0", "tx1", "rx0", "rx1", "fin_lo", "fin_hi", "fout_lo", "fout_hi")
+    for a, c in itertools.combinations(banks, 2):
+        roles = {a, c}
+        for fabric in ("fin", "fout"):
+            if roles & {fabric + "_lo", fabric + "_hi"}:
+                roles |= {fabric + "_lo", fabric + "_hi"}
+        others = iter(range(7))
+        bank = {role: 7 if role in (a, c) else next(others) for role in banks if role in roles}
+        entry = Entry()
+        for link, role in enumerate(("tx0", "tx1", "rx0", "rx1")):
+            if role in bank:
+                setattr(entry, role, Local(bank[role], 10, link % 2))
+        for fabric in ("fin", "fout"):
+            if fabric + "_lo" in bank:
+                setattr(entry, fabric, Fabric(bank[fabric + "_lo"], bank[fabric + "_hi"], 12))
+        pairs.append((1, entry))
+
+    # the pair shares relay buffer 2 or link 3, and every other access differs
+    groups = ((2, ("rw0", "rw1", "rr0", "rr1")), (3, ("tx0", "tx1", "rr0", "rr1")), (4, ("rx0", "rx1", "rw0", "rw1")))
+    for code, group in groups:
+        for a, c in itertools.combinations(range(4), 2):
+            entry = Entry()
+            for number in (a, c):
+                role = group[number]
+                buffer = 2 if code == 2 else number
+                link = number if code == 2 else 3
+                if role.startswith("rw"):
+                    setattr(entry, role, RelayWrite(buffer, link, 0))
+                elif role.startswith("rr"):
+                    setattr(entry, role, RelayRead(buffer, link))
+                else:
+                    setattr(entry, role, Local(number, 10, link))
+            pairs.append((code, entry))
+    return pairs
+
+
 def run_conflicts():
     case = Case("conflicts", 404)
     prologue(case, 10, 2)
@@ -644,25 +706,37 @@ def run_conflicts():
               rw1=RelayWrite(0, 1, 0), rr0=RelayRead(1, 2)),
         Entry(rr0=RelayRead(1, 0), rr1=RelayRead(1, 1)),
     ]
+    variants += [Entry(rr0=RelayRead(relay, relay)) for relay in range(RELAYS)]
+    variants += [Entry(rr1=RelayRead(relay, relay)) for relay in range(RELAYS)]
+    # the variants and every pair of every conflict check, in each schedule buffer
+    case.load(1, base)
     frame = 10
-    for variant in variants:
-        case.label()
-        case.write_entry(0, 2, variant)
-        case.run(frame, frame + 2)
-        if case.model.state != FAILED or case.model.index != 2:
-            raise ModelError("conflict case did not stop at entry 2")
-        fail_and_recover(case)
-        frame += 7
+    for buffer in (0, 1):
+        for code, variant in [(None, v) for v in variants] + conflict_pairs():
+            case.label()
+            case.write_entry(buffer, 2, variant)
+            use_buffer(case, buffer)
+            case.run(frame, (frame + 2) & 255)
+            if case.model.state != FAILED or case.model.index != 2 or code not in (None, case.model.code):
+                raise ModelError("conflict case stopped with code %d at entry %d" % (case.model.code, case.model.index))
+            fail_and_recover(case)
+            frame = (frame + 7) & 255
 
-    case.label()
     case.op(OP_RING_WRITE, REG_CONFIG, 10, 0)
     case.model.write_config(10, 0)
-    full = [Entry(rw0=RelayWrite(3, k % 4, 0), end=k == 4) for k in range(5)]
-    case.load(0, full)
-    case.run(100, 120)
-    if case.model.code != 7:
-        raise ModelError("relay full case ended with code %d" % case.model.code)
-    fail_and_recover(case)
+    for buffer in (0, 1):
+        for role in ("rw0", "rw1"):
+            for relay in range(RELAYS):
+                case.label()
+                full = [Entry(end=k == 4) for k in range(5)]
+                for k, entry in enumerate(full):
+                    setattr(entry, role, RelayWrite(relay, k % 4, 0))
+                load_changes(case, buffer, full)
+                use_buffer(case, buffer)
+                case.run(100, 120)
+                if case.model.code != 7:
+                    raise ModelError("relay full case ended with code %d" % case.model.code)
+                fail_and_recover(case)
     case.finish()
     return case
 
@@ -704,7 +778,7 @@ def run_relay():
     case.run(29, 32)
     case.expect_status()
 
-    for padding, read_at in ((1, 6), (0, 7)):
+    for buffer, padding, read_at in ((0, 1, 6), (0, 0, 7), (1, 1, 6), (1, 0, 7)):
         case.label()
         case.core_reset()
         timed = [Entry() for _ in range(8)]
@@ -712,7 +786,8 @@ def run_relay():
         timed[4] = Entry(rw0=RelayWrite(0, 0, padding), tx0=Local(4, 42, 2))
         timed[read_at] = Entry(rr0=RelayRead(0, 1))
         timed[7].end = True
-        case.load(0, timed)
+        case.load(buffer, timed)
+        use_buffer(case, buffer)
         case.run(40, 43)
         if case.model.code != 6 or case.model.index != read_at:
             raise ModelError("mistimed relay case ended with code %d" % case.model.code)
@@ -780,6 +855,28 @@ def run_credits():
     case.label()
     case.core_reset(probe=True)
     case.expect_status()
+
+    # With one credit and the link layer paused, the first transmit on a link takes the credit and the entry that
+    # names the link again stops the frame, for each transmit role on each link in each buffer.
+    case.config(1, 2)
+    case.core_reset()
+    frame = 50
+    for buffer in (0, 1):
+        for link in range(LINKS):
+            for role in ("tx0", "tx1", "rr0", "rr1"):
+                case.label()
+                entries = [Entry(tx0=Local(0, 255, link)), Entry(), Entry(rw0=RelayWrite(0, (link + 1) % 4, 0)), Entry(),
+                           Entry(end=True)]
+                setattr(entries[4], role, RelayRead(0, link) if role.startswith("rr") else Local(1, 255, link))
+                load_changes(case, buffer, entries)
+                use_buffer(case, buffer)
+                pauses = [set(range(0, 40)) if n == link else set() for n in range(LINKS)]
+                case.run(frame, frame + 2, pauses=pauses)
+                if case.model.code != 8 or case.model.index != 4:
+                    raise ModelError("single credit case stopped with code %d at entry %d" % (
+                        case.model.code, case.model.index))
+                fail_and_recover(case)
+                frame += 3
     case.finish()
     return case
 
@@ -822,26 +919,33 @@ def run_stalls():
         if dense[index] != sparse[index]:
             case.write_entry(0, index, dense[index])
 
-    case.label()
-    case.run(20, 30, stalls=set(range(33, 38)))
-    if case.model.code != 9:
-        raise ModelError("fabric-in stall ended with code %d" % case.model.code)
-    fail_and_recover(case)
+    case.load(1, dense)
 
-    case.label()
-    case.run(30, 40, busy=set(range(33, 37)) | {63})
-    if case.model.code != 11:
-        raise ModelError("fabric-out stall ended with code %d" % case.model.code)
-    fail_and_recover(case)
+    # each frame stop in each schedule buffer
+    for buffer in (0, 1):
+        case.label()
+        use_buffer(case, buffer)
+        case.run(20, 30, stalls=set(range(33, 38)))
+        if case.model.code != 9:
+            raise ModelError("fabric-in stall ended with code %d" % case.model.code)
+        fail_and_recover(case)
 
-    case.label()
-    beats = case.model.planned_beats(6)
-    lo, hi, last = beats[12]
-    beats[12] = (lo, hi, last ^ 1)
-    case.run(40, 46, beats=beats)
-    if case.model.code != 10:
-        raise ModelError("framing case ended with code %d" % case.model.code)
-    fail_and_recover(case)
+        case.label()
+        use_buffer(case, buffer)
+        case.run(30, 40, busy=set(range(33, 37)) | {63})
+        if case.model.code != 11:
+            raise ModelError("fabric-out stall ended with code %d" % case.model.code)
+        fail_and_recover(case)
+
+        case.label()
+        use_buffer(case, buffer)
+        beats = case.model.planned_beats(6)
+        lo, hi, last = beats[12]
+        beats[12] = (lo, hi, last ^ 1)
+        case.run(40, 46, beats=beats)
+        if case.model.code != 10:
+            raise ModelError("framing case ended with code %d" % case.model.code)
+        fail_and_recover(case)
     case.finish()
     return case
 
@@ -909,6 +1013,14 @@ def run_swap():
     beats = case.model.planned_beats(old_frames) if any(e.fin for e in old) else []
     case.op(OP_WAIT_RING, rng.randrange(1, 10))
     case.run(10, stop, beats=beats, mid=steps, sync_delay=rng.randrange(1, 12))
+    case.expect_status()
+
+    # a stop for the start frame itself: the pulse stops the sequencer before any entry is read
+    case.label()
+    frame = (stop + 7) & 255
+    result = case.run(frame, frame)
+    if result.issued or case.model.state != STOPPED or case.model.frame != frame:
+        raise ModelError("stop at the start frame issued entries")
     case.expect_status()
     case.finish()
     return case
@@ -984,10 +1096,14 @@ def run_core_reset():
     case.load(1, schedule)
     case.expect_status()
 
+    # a command written in the first ring cycle after the reset meets busy and is
+    # ignored, so it is sent again once busy has cleared
     def first_command(c, frame):
-        word = command_word(CMD_START, frame=frame)
-        c.op(OP_FIRST_CMD, 0, 0, 0, word)
-        c.model.command(CMD_START, frame=frame)
+        previous = c.command_register
+        c.op(OP_FIRST_CMD, 0, 0, 0, command_word(CMD_START, frame=frame))
+        c.expect(REG_CMD, 0xFFFFFFFF, [previous])
+        c.expect_status()
+        c.command(CMD_START, frame=frame, flags=FLAG_START)
         c.expect_status()
 
     case.label()
@@ -1022,8 +1138,14 @@ def run_core_reset():
     case.run(80, 82, started=True)
     case.expect_status()
 
+    # busy in the first ring cycle after the reset, and a staging write while the swap is busy
     case.label()
-    case.command(CMD_SWAP, frame=case.model.frame)
+    case.core_reset(first_read=True)
+    staged = case.model.staging[0]
+    case.op(OP_RING_WRITE, REG_CMD, command_word(CMD_SWAP, frame=case.model.frame), 0)
+    case.op(OP_RING_WRITE, REG_SCHED_DATA, staged ^ 0xFFFFFFFF, FLAG_POLL)
+    case.model.command(CMD_SWAP, frame=case.model.frame)
+    case.expect(REG_SCHED_DATA, 0xFFFFFFFF, [staged])
     case.run(90, 93)
     case.expect_status()
     case.finish()

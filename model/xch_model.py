@@ -272,7 +272,6 @@ class Engine:
             self.banks = {}
         self.rate = 0
         self.active = 0
-        self.active_known = True
         self.config_credit = None
         self.config_lag = None
         self.staging = [None] * 4
@@ -281,8 +280,7 @@ class Engine:
         self.refused = 0
 
     def reset_core(self):
-        if self.active != 0:
-            self.active_known = False
+        self.active = 0
         self.state = STOPPED
         self.frame = 0
         self.frame_known = True
@@ -328,8 +326,6 @@ class Engine:
     def _command(self, code, buffer, rate, frame, index, data):
         busy = self.state in (ARMED, RUNNING)
         if code == CMD_WRITE_ENTRY:
-            if busy and not self.active_known:
-                raise ModelError("write entry with the active buffer unknown")
             if busy and buffer == self.active:
                 return False
             self.schedule[buffer][index] = data
@@ -390,10 +386,6 @@ class Engine:
         word = self.schedule[buffer][index]
         if word is None:
             raise ModelError("entry %d of buffer %d read before it was written" % (index, buffer))
-        if not self.active_known:
-            other = self.schedule[buffer ^ 1][index]
-            if other != word:
-                raise ModelError("buffers differ while the active buffer is unknown")
         return Entry.unpack(word)
 
     def frame_entries(self, buffer):
@@ -458,8 +450,6 @@ class Engine:
     def run_phase(self, spec):
         if self.state != ARMED:
             raise ModelError("frame run without an armed sequencer")
-        if not self.active_known:
-            self.active = 0
         result = PhaseResult()
         events = {}
         for cycle, action in spec.events:
@@ -479,6 +469,11 @@ class Engine:
         self.frame = self.start_frame & 255
         self.frame_known = True
         frame = self.frame
+        # a stop that names the start frame stops the sequencer at the pulse
+        if self.pending_stop == frame:
+            self.pending_stop = None
+            self.state = STOPPED
+            result.stop_edge = 1
         buffer = self.active
         index = 0
         crossing = False

@@ -28,6 +28,7 @@ module xch_tb;
   localparam int OP_WAIT_CORE_REL = 'h15;
   localparam int OP_SOURCE_NEXT = 'h16;
   localparam int OP_QUIET_PROBE = 'h17;
+  localparam int OP_FIRST_READ = 'h18;
 
   localparam int NOW = 'hff_ffff;
   localparam logic [7:0] REG_CMD = 8'h04;
@@ -183,7 +184,6 @@ module xch_tb;
   realtime figure_start_time;
   realtime figure_end_time;
   realtime release_time;
-  realtime taken_time;
 
   event drive_point;
 
@@ -282,7 +282,6 @@ module xch_tb;
     figure_start_time = 0;
     figure_end_time = 0;
     release_time = 0;
-    taken_time = 0;
     for (int i = 0; i < SCRIPT_LINES; i++)
       script[i] = {8'hff, 120'h0};
     for (int i = 0; i < RECORDS; i++) begin
@@ -563,6 +562,12 @@ module xch_tb;
     end
   endtask
 
+  // both accesses take two ring cycles, the second of which was the last sent
+  task automatic check_first_ring_cycle();
+    if (u_ring.sent_time - u_ring.PERIOD - release_time > u_ring.PERIOD)
+      fail("script late: the access missed the first ring cycle after core_rst_n rose");
+  endtask
+
   task automatic wait_phase_cycle(input int target);
     while (phase_cycle < target)
       @(drive_point);
@@ -713,16 +718,15 @@ module xch_tb;
           figure_to = int'(b);
         end
         OP_FIRST_CMD: begin
-          if (d[31:28] == 4'd2)
-            start_pending = 1'b1;
           u_ring.write_register(REG_CMD, d);
-          taken_time = $realtime + 7.5;
+          check_first_ring_cycle();
           poll_busy();
-          u_ring.wait_cycles(10);
-          u_ring.read_register(REG_STATUS1, value);
-          if (value[15:0] == 0)
-            fail($sformatf("command word %08h taken by the ring %0.1f ns after core_rst_n rose was never executed",
-                           d, taken_time - release_time));
+        end
+        OP_FIRST_READ: begin
+          u_ring.read_register(REG_STATUS0, value);
+          check_first_ring_cycle();
+          if (!value[4])
+            fail($sformatf("STATUS0 reads %08h in the first ring cycle after core_rst_n rose, busy low", value));
         end
         OP_RING_FORWARD: u_ring.forward(a, b, c, d);
         OP_CASE: $display("case %0d at %0t", a, $realtime);

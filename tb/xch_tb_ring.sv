@@ -17,6 +17,7 @@ module xch_tb_ring (
   int queued;
   int checked;
   int expected;
+  realtime sent_time;
   event drive_point;
   event sample_point;
 
@@ -52,6 +53,7 @@ module xch_tb_ring (
     queued = 0;
     checked = 0;
     expected = 0;
+    sent_time = 0;
     captured = '0;
     captures = 0;
     forever begin
@@ -87,6 +89,7 @@ module xch_tb_ring (
         void'(queue_echo_word.pop_front());
         void'(queue_capture.pop_front());
         sent++;
+        sent_time = $realtime;
       end
       -> drive_point;
 
