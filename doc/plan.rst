@@ -35,7 +35,7 @@ level and top module    ``xch``
 sign-off configuration  ``signoff/xch.toml``, including the locked ``signoff/xch.limits.toml``
 source clocks           ``clk_a`` 888.9 ps, ``clk_b`` 1142.8 ps (asynchronous to clk_a),
                         ``clk_ring`` 10 ns, ``clk_scan`` 10 ns
-generated clock         ``clk_core`` on pin Y of ``u_clocks.u_core_mux.u_out`` (AO222x2_ASAP7_75t_R)
+generated clock         ``clk_core`` on pin Y of ``u_clocks.u_core_mux.u_out`` (AO222x2_ASAP7_75t_SL)
 ring clock              output of the test mux ``u_clocks.u_ring_mux``
 corners                 SS (0.63 V, 100 C), TT and FF
 sizing parameter        ``NUM_BANKS``, 6 to 8, planned 8

@@ -1,4 +1,4 @@
-module AO222x2_ASAP7_75t_R (
+module AO222x2_ASAP7_75t_SL (
   input  logic A1,
   input  logic A2,
   input  logic B1,
