@@ -25,6 +25,7 @@ export ADDITIONAL_LEFS += $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$
 export ADDITIONAL_LIBS += $(SRAM_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # floorplan
 export XCH_UTILIZATION = 48
@@ -53,8 +54,27 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export XCH_SCAN_CHAINS = 16
 
+# clock tree and repair
+# Port budgets count from the mean clock arrival at the port registers, which
+# is known only once the tree stands. Repair therefore waits for the hook,
+# which reads the constraints again behind the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# The designed tree (trunk lines, band spines, taps and leaf groups) is built by
+# the pre-clock hook; the tree builder then keeps it and adds no wire rule.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -keep_tree -apply_ndr none
+
+# Hold is repaired at both corners with this much in hand (ps), since the
+# flow's parasitics differ a little from the sign-off extraction.
+export HOLD_SLACK_MARGIN = 15
+
 # routing layers
 # Signals stay on M7 and below, as M8 and M9 carry only power. M1 holds the
 # cells' pins and is reached from M2, so routing starts there.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
