@@ -1,5 +1,8 @@
 include tools/synth.mk
 include tools/pnr.mk
+include tools/route.mk
+include tools/views.mk
+include tools/cts.mk
 include tools/sim.mk
 
 # installed tools, checked before anything runs
