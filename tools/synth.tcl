@@ -13,6 +13,10 @@ foreach vt {LVT RVT} {
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
 
+# The clock mux's output stage is instantiated in SLVT; the rest of that
+# library stays barred until repair.
+read_liberty $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz
+
 # SRAM macros, after the cells, whose library sets the units
 foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256} {
     read_liberty $lib_dir/$macro.lib
@@ -20,7 +24,7 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_64x256} {
 
 # Every flop must map to DFFHQN, which the scan step swaps for SDFH. DFFHQx4 and the other flops without a scan twin
 # are therefore barred, along with the scan flops and clock gates themselves and the small cells that the kit's flow bars.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_SL}
 
 # registers keep their names and polarity for equivalence and scan
 set_register_policy keep
