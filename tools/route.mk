@@ -1,0 +1,111 @@
+# OpenROAD-flow-scripts on laypnr from the placed design to the GDS: clock
+# tree, global and detailed routing, fill, the final report and the stream
+
+ROUTE_DIR ?= $(abspath $(or $(BUILD),$(PNR_ROOT)/build))/route
+ROUTE_PLACED ?= $(PNR_RESULTS)
+ROUTE_RESULTS = $(abspath $(ROUTE_DIR))/results/asap7/xch/base
+ROUTE_LOGS = $(abspath $(ROUTE_DIR))/logs/asap7/xch/base
+ROUTE_REPORTS = $(abspath $(ROUTE_DIR))/reports/asap7/xch/base
+ROUTE_STAMPS = $(abspath $(ROUTE_DIR))/stamps
+ROUTE_MODES = full compat shift
+ROUTE_CORNERS = slow fast
+
+ROUTE_ORFS = env PNR_SEED=$(PNR_SEED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(abspath $(ROUTE_DIR)) FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	XCH_NETLIST=$(PNR_NETLIST) XCH_SDC=$(PNR_SDC)
+
+# Stamps as in pnr.mk: a stage runs again only when the checksums of its
+# inputs, or the settings given on the command line, change. Folders given on
+# the command line are left out, since the checksums cover what they hold.
+ROUTE_OVERRIDES = $(filter-out BUILD=% %_DIR=% ROUTE_PLACED=% PNR_NETLIST=%,$(MAKEOVERRIDES))
+define route_stamp
+	@mkdir -p $(ROUTE_STAMPS)
+	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(ROUTE_OVERRIDES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define route_inputs
+$(ROUTE_STAMPS)/$(1).sum: $(2) pnr-always
+	$$(call route_stamp,$(2))
+endef
+
+ROUTE_COMMON = $(PNR_CONFIG) $(PNR_ROOT)/tools/route.mk
+ROUTE_CONSTRAINTS = $(PNR_SDC) $(PNR_SDC_SOURCES)
+
+# placed design
+$(ROUTE_RESULTS)/3_place.odb: $(ROUTE_PLACED)/3_place.odb $(ROUTE_PLACED)/3_place.sdc
+	@mkdir -p $(ROUTE_RESULTS) $(ROUTE_LOGS) $(ROUTE_REPORTS)
+	cp $(ROUTE_PLACED)/3_place.odb $(ROUTE_PLACED)/3_place.sdc $(ROUTE_RESULTS)/
+
+$(ROUTE_PLACED)/3_place.sdc: $(ROUTE_PLACED)/3_place.odb ;
+
+# clock tree, then setup and hold repair behind it
+$(eval $(call route_inputs,4_cts,$(ROUTE_RESULTS)/3_place.odb $(ROUTE_RESULTS)/3_place.sdc $(ROUTE_CONSTRAINTS) $(PNR_FLOW)/clock_tree.tcl $(PNR_FLOW)/cts_repair.tcl $(ROUTE_COMMON)))
+$(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_STAMPS)/4_cts.sum
+	$(ROUTE_ORFS) do-4_1_cts do-4_cts
+
+# Global routing stops with an error on overflow. The congestion table of its
+# last full pass is kept as a report either way, and overflow left in it or in
+# the incremental passes after repair fails the stage.
+$(eval $(call route_inputs,5_1_grt,$(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc $(ROUTE_COMMON)))
+$(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_STAMPS)/5_1_grt.sum
+	status=0; $(ROUTE_ORFS) do-5_1_grt || status=$$?; \
+	awk '/Final congestion report/ { table = ""; keep = 1 } keep { table = table $$0 "\n" } \
+		keep && /^Total/ { keep = 0; last = table } END { printf "%s", last }' \
+		$(ROUTE_LOGS)/5_1_grt.log > $(ROUTE_REPORTS)/5_1_grt_overflow.rpt; \
+	cat $(ROUTE_REPORTS)/5_1_grt_overflow.rpt; \
+	test $$status -eq 0 || exit $$status; \
+	awk '/^Total/ { found = 1; total = $$NF } END { exit !(found && total == 0) }' $(ROUTE_REPORTS)/5_1_grt_overflow.rpt \
+		&& ! grep -q 'GRT-0115' $(ROUTE_LOGS)/5_1_grt.log \
+		|| { mv $@ $(ROUTE_RESULTS)/5_1_grt-failed.odb; echo "global route left overflow"; exit 1; }
+
+# Detailed routing stops on unrouted nets. The router's markers are counted
+# either way, and judged at sign-off.
+$(eval $(call route_inputs,5_2_route,$(ROUTE_RESULTS)/5_1_grt.odb $(ROUTE_RESULTS)/5_1_grt.sdc $(ROUTE_COMMON)))
+$(ROUTE_RESULTS)/5_2_route.odb: $(ROUTE_STAMPS)/5_2_route.sum
+	status=0; $(ROUTE_ORFS) do-5_2_route || status=$$?; \
+	{ echo "router markers: $$(grep -c '^violation type' $(ROUTE_REPORTS)/5_route_drc.rpt)"; \
+		grep '^violation type' $(ROUTE_REPORTS)/5_route_drc.rpt | sort | uniq -c | sort -rn; } \
+		| tee $(ROUTE_REPORTS)/5_route_markers.rpt; \
+	exit $$status
+
+# fill cells
+$(eval $(call route_inputs,5_route,$(ROUTE_RESULTS)/5_2_route.odb $(ROUTE_COMMON)))
+$(ROUTE_RESULTS)/5_route.odb: $(ROUTE_STAMPS)/5_route.sum
+	$(ROUTE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist, parasitics and the flow's own report
+$(eval $(call route_inputs,6_final,$(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)/5_route.sdc $(PNR_FLOW)/final_rc.tcl $(ROUTE_COMMON)))
+$(ROUTE_RESULTS)/6_final.odb: $(ROUTE_STAMPS)/6_final.sum
+	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# setup and hold in every mode at both corners, one session each
+$(ROUTE_REPORTS)/6_timing.rpt: $(ROUTE_RESULTS)/6_final.odb $(ROUTE_CONSTRAINTS) $(PNR_FLOW)/final_timing.tcl
+	$(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS), \
+		$(ROUTE_ORFS) run RUN_SCRIPT=$(PNR_FLOW)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$(mode)_$(corner) \
+		CORNERS=$(corner) TIMING_MODE=$(mode) TIMING_SDC=$(dir $(PNR_SDC))xch_$(mode).sdc > /dev/null &&)) true
+	for log in $(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(ROUTE_LOGS)/6_timing_$(mode)_$(corner).log)); do \
+		awk '/^mode / { print } /^(worst slack|tns) (max|min) / { print "  " $$0 }' $$log; \
+	done > $@.new
+	test $$(grep -c '^  ' $@.new) -eq $$((4 * $(words $(ROUTE_MODES)) * $(words $(ROUTE_CORNERS))))
+	mv $@.new $@
+	cat $@
+
+# GDS, streamed with the platform's layer map and the cells as instances
+$(eval $(call route_inputs,6_final_gds,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_COMMON)))
+$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_STAMPS)/6_final_gds.sum
+	$(ROUTE_ORFS) do-gds
+
+$(ROUTE_RESULTS)/3_place.sdc: $(ROUTE_RESULTS)/3_place.odb ;
+$(ROUTE_RESULTS)/4_cts.sdc: $(ROUTE_RESULTS)/4_cts.odb ;
+$(ROUTE_RESULTS)/5_1_grt.sdc: $(ROUTE_RESULTS)/5_1_grt.odb ;
+$(ROUTE_RESULTS)/5_route.sdc: $(ROUTE_RESULTS)/5_route.odb ;
+$(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v $(ROUTE_RESULTS)/6_final.spef: $(ROUTE_RESULTS)/6_final.odb ;
+
+.PHONY: cts route gds
+cts: $(ROUTE_RESULTS)/4_cts.odb
+
+route: $(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v $(ROUTE_REPORTS)/6_timing.rpt
+
+gds: route $(ROUTE_RESULTS)/6_final.gds
