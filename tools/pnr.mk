@@ -3,7 +3,7 @@
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PNR_DIR ?= $(abspath $(or $(BUILD),$(PNR_ROOT)/build))/pnr
 PNR_CONFIG ?= $(PNR_ROOT)/flow/config.mk
-PNR_NETLIST ?= $(PNR_ROOT)/build/synth/xch.v
+PNR_NETLIST ?= $(abspath $(or $(BUILD),$(PNR_ROOT)/build))/synth/xch.v
 PNR_SDC ?= $(PNR_ROOT)/constraints/xch_flow.sdc
 PNR_SEED ?= 7
 FLOW_HOME ?= /opt/orfs/flow
