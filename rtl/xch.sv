@@ -136,7 +136,9 @@ module xch
   );
 
   // sequencer and checker
-  entry_t fetch_entry;
+  entry_t fetch_entry_0;
+  entry_t fetch_entry_1;
+  logic fetch_buffer;
   logic check_valid;
   entry_t check_entry;
   logic issue_now;
@@ -176,7 +178,9 @@ module xch
     .stop_code(stop_code),
     .fout_empty(fout_empty),
     .credit_full(credit_full),
-    .fetch_entry(fetch_entry),
+    .fetch_entry_0(fetch_entry_0),
+    .fetch_entry_1(fetch_entry_1),
+    .fetch_buffer(fetch_buffer),
     .check_valid(check_valid),
     .check_entry(check_entry),
     .issue_valid(issue_valid),
@@ -191,7 +195,9 @@ module xch
     .NUM_BANKS(NUM_BANKS)
   ) u_checker (
     .clk(clk_core),
-    .fetch_entry(fetch_entry),
+    .fetch_entry_0(fetch_entry_0),
+    .fetch_entry_1(fetch_entry_1),
+    .fetch_buffer(fetch_buffer),
     .check_valid(check_valid),
     .credit_available(credit_available),
     .relay_empty(relay_empty),
@@ -343,6 +349,7 @@ module xch
 
   // tile banks
   logic [NUM_BANKS-1:0][FLIT_BITS-1:0] bank_read;
+  logic [NUM_BANKS-1:0][FLIT_BITS-1:0] bank_data;
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : gen_bank
     xch_bank #(
@@ -352,11 +359,13 @@ module xch
       .clk(clk_core),
       .rst(core_rst),
       .scan_en(scan_en),
+      .check_entry(check_entry),
       .issue_valid(issue_valid),
       .issue(issue),
       .rx_flit(rx_flit),
       .fin_beat(fin_beat),
-      .read_data(bank_read[i])
+      .read_data(bank_read[i]),
+      .macro_data(bank_data[i])
     );
   end
 
@@ -370,6 +379,7 @@ module xch
     .issue_valid(issue_valid),
     .issue(issue),
     .bank_read(bank_read),
+    .bank_data(bank_data),
     .relay_read(relay_read),
     .tx_load_valid(tx_load_valid),
     .tx_load_flit(tx_load_flit),

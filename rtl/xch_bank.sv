@@ -9,13 +9,17 @@ module xch_bank
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  entry_t                check_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  issue_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  issue_t                issue,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [LINKS-1:0][FLIT_BITS-1:0] rx_flit,
   input  logic [BEAT_BITS-1:0]  fin_beat,
-  output logic [FLIT_BITS-1:0]  read_data
+  output logic [FLIT_BITS-1:0]  read_data,
+  output logic [FLIT_BITS-1:0]  macro_data
 );
 
   localparam logic [2:0] BANK = 3'(INDEX);
@@ -51,36 +55,56 @@ module xch_bank
   a_one_request : assert property (@(posedge clk) disable iff (rst) $onehot0(requests))
     else $error("bank %0d: more than one access request in one cycle", INDEX);
 
-  // address and write data selection
-  logic [7:0] address_next;
+  // The address and write-data selects are decoded from the entry under check and registered at the issue
+  // edge beside the issue record, so that the wide muxes at A-1 have registered selects, with a copy of the
+  // data selects for each slice of the flit.
+  localparam int SLICES = 8;
+  localparam int SLICE_BITS = FLIT_BITS / SLICES;
+
+  logic [SLICES-1:0][LINKS-1:0] rx_select_q;
+  logic [SLICES-1:0] fin_low_q;
+  logic [SLICES-1:0] fin_high_q;
+  logic [7:0] address_issue_q;
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int link = 0; link < LINKS; link++)
+        rx_select_q[slice][link] <= (check_entry.rx0.valid & (check_entry.rx0.bank == BANK) & (check_entry.rx0.link == 2'(link))) | (check_entry.rx1.valid & (check_entry.rx1.bank == BANK) & (check_entry.rx1.link == 2'(link)));
+      fin_low_q[slice] <= check_entry.fin.valid & (check_entry.fin.bank_lo == BANK);
+      fin_high_q[slice] <= check_entry.fin.valid & (check_entry.fin.bank_hi == BANK);
+    end
+  end
+
+  logic [7:0] address_check;
+
+  always_comb begin
+    address_check = 8'd0;
+    if (check_entry.tx0.valid && check_entry.tx0.bank == BANK)
+      address_check = address_check | check_entry.tx0.addr;
+    if (check_entry.tx1.valid && check_entry.tx1.bank == BANK)
+      address_check = address_check | check_entry.tx1.addr;
+    if (check_entry.rx0.valid && check_entry.rx0.bank == BANK)
+      address_check = address_check | check_entry.rx0.addr;
+    if (check_entry.rx1.valid && check_entry.rx1.bank == BANK)
+      address_check = address_check | check_entry.rx1.addr;
+    if (check_entry.fout.valid && (check_entry.fout.bank_lo == BANK || check_entry.fout.bank_hi == BANK))
+      address_check = address_check | check_entry.fout.addr;
+    if (check_entry.fin.valid && (check_entry.fin.bank_lo == BANK || check_entry.fin.bank_hi == BANK))
+      address_check = address_check | check_entry.fin.addr;
+  end
+
+  always_ff @(posedge clk) begin
+    address_issue_q <= address_check;
+  end
+
   logic [FLIT_BITS-1:0] write_data_next;
 
   always_comb begin
-    address_next = 8'd0;
-    if (read_tx0)
-      address_next = address_next | issue.entry.tx0.addr;
-    if (read_tx1)
-      address_next = address_next | issue.entry.tx1.addr;
-    if (write_rx0)
-      address_next = address_next | issue.entry.rx0.addr;
-    if (write_rx1)
-      address_next = address_next | issue.entry.rx1.addr;
-    if (read_fout_low | read_fout_high)
-      address_next = address_next | issue.entry.fout.addr;
-    if (write_fin_low | write_fin_high)
-      address_next = address_next | issue.entry.fin.addr;
-  end
-
-  always_comb begin
-    write_data_next = '0;
-    for (int link = 0; link < LINKS; link++) begin
-      if ((write_rx0 & (issue.entry.rx0.link == 2'(link))) | (write_rx1 & (issue.entry.rx1.link == 2'(link))))
-        write_data_next = write_data_next | rx_flit[link];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_data_next[slice*SLICE_BITS +: SLICE_BITS] = ({SLICE_BITS{fin_low_q[slice]}} & fin_beat[slice*SLICE_BITS +: SLICE_BITS]) | ({SLICE_BITS{fin_high_q[slice]}} & fin_beat[FLIT_BITS + slice*SLICE_BITS +: SLICE_BITS]);
+      for (int link = 0; link < LINKS; link++)
+        write_data_next[slice*SLICE_BITS +: SLICE_BITS] = write_data_next[slice*SLICE_BITS +: SLICE_BITS] | ({SLICE_BITS{rx_select_q[slice][link]}} & rx_flit[link][slice*SLICE_BITS +: SLICE_BITS]);
     end
-    if (write_fin_low)
-      write_data_next = write_data_next | fin_beat[FLIT_BITS-1:0];
-    if (write_fin_high)
-      write_data_next = write_data_next | fin_beat[BEAT_BITS-1:FLIT_BITS];
   end
 
   // control registers, loaded at A-1
@@ -102,7 +126,7 @@ module xch_bank
   end
 
   always_ff @(posedge clk) begin
-    address_q <= address_next;
+    address_q <= address_issue_q;
   end
 
   // write data register, loaded at A-1
@@ -148,5 +172,6 @@ module xch_bank
   end
 
   assign read_data = read_q;
+  assign macro_data = macro_read;
 
 endmodule

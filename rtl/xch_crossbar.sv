@@ -5,14 +5,13 @@ module xch_crossbar
 ) (
   input  logic                                   clk,
   input  logic                                   rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                                   scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                                   issue_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  issue_t                                 issue,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [NUM_BANKS-1:0][FLIT_BITS-1:0]    bank_read,
+  input  logic [NUM_BANKS-1:0][FLIT_BITS-1:0]    bank_data,
   input  logic [RELAYS-1:0][FLIT_BITS-1:0]       relay_read,
   output logic [LINKS-1:0]                       tx_load_valid,
   output logic [LINKS-1:0][FLIT_BITS-1:0]        tx_load_flit,
@@ -90,12 +89,13 @@ module xch_crossbar
     stamp_q[1] <= stamp_q[0];
   end
 
-  // decoded selects, A+1
-  logic [LINKS-1:0][NUM_BANKS-1:0] bank_select_q;
-  logic [LINKS-1:0][RELAYS-1:0] relay_select_q;
+  // decoded selects, A+1, with a copy for each slice of the flit, as each select drives a whole flit
+  localparam int SLICES = 8;
+  localparam int SLICE_BITS = FLIT_BITS / SLICES;
+
+  logic [SLICES-1:0][LINKS-1:0][NUM_BANKS-1:0] bank_select_q;
+  logic [SLICES-1:0][LINKS-1:0][RELAYS-1:0] relay_select_q;
   logic [LINKS-1:0][1:0] kind_q;
-  logic [NUM_BANKS-1:0] low_select_q;
-  logic [NUM_BANKS-1:0] high_select_q;
   logic push_q;
   logic last_q;
   stamp_t stamp_out_q;
@@ -105,21 +105,18 @@ module xch_crossbar
       bank_select_q <= '0;
       relay_select_q <= '0;
       kind_q <= '0;
-      low_select_q <= '0;
-      high_select_q <= '0;
       push_q <= 1'b0;
       last_q <= 1'b0;
     end else begin
-      for (int link = 0; link < LINKS; link++) begin
+      for (int link = 0; link < LINKS; link++)
         kind_q[link] <= route_q[1][link].kind;
-        for (int bank = 0; bank < NUM_BANKS; bank++)
-          bank_select_q[link][bank] <= (route_q[1][link].kind != 2'd0) & ~route_q[1][link].relay & (route_q[1][link].source == 3'(bank));
-        for (int relay = 0; relay < RELAYS; relay++)
-          relay_select_q[link][relay] <= (route_q[1][link].kind != 2'd0) & route_q[1][link].relay & (route_q[1][link].source == 3'(relay));
-      end
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
-        low_select_q[bank] <= beat_q[1].valid & (beat_q[1].bank_low == 3'(bank));
-        high_select_q[bank] <= beat_q[1].valid & (beat_q[1].bank_high == 3'(bank));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int link = 0; link < LINKS; link++) begin
+          for (int bank = 0; bank < NUM_BANKS; bank++)
+            bank_select_q[slice][link][bank] <= (route_q[1][link].kind != 2'd0) & ~route_q[1][link].relay & (route_q[1][link].source == 3'(bank));
+          for (int relay = 0; relay < RELAYS; relay++)
+            relay_select_q[slice][link][relay] <= (route_q[1][link].kind != 2'd0) & route_q[1][link].relay & (route_q[1][link].source == 3'(relay));
+        end
       end
       push_q <= beat_q[1].valid;
       last_q <= beat_q[1].last;
@@ -134,22 +131,59 @@ module xch_crossbar
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
       tx_load_flit[link] = '0;
-      for (int bank = 0; bank < NUM_BANKS; bank++)
-        tx_load_flit[link] = tx_load_flit[link] | ({FLIT_BITS{bank_select_q[link][bank]}} & bank_read[bank]);
-      for (int relay = 0; relay < RELAYS; relay++)
-        tx_load_flit[link] = tx_load_flit[link] | ({FLIT_BITS{relay_select_q[link][relay]}} & relay_read[relay]);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++)
+          tx_load_flit[link][slice*SLICE_BITS +: SLICE_BITS] = tx_load_flit[link][slice*SLICE_BITS +: SLICE_BITS] | ({SLICE_BITS{bank_select_q[slice][link][bank]}} & bank_read[bank][slice*SLICE_BITS +: SLICE_BITS]);
+        for (int relay = 0; relay < RELAYS; relay++)
+          tx_load_flit[link][slice*SLICE_BITS +: SLICE_BITS] = tx_load_flit[link][slice*SLICE_BITS +: SLICE_BITS] | ({SLICE_BITS{relay_select_q[slice][link][relay]}} & relay_read[relay][slice*SLICE_BITS +: SLICE_BITS]);
+      end
       tx_load_valid[link] = kind_q[link] != 2'd0;
       tx_load_side[link] = tx_load_valid[link] ? {kind_q[link], stamp_out_q, 5'd0} : '0;
     end
   end
 
-  // fabric-out selection
-  always_comb begin
-    fout_data = '0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      fout_data[FLIT_BITS-1:0] = fout_data[FLIT_BITS-1:0] | ({FLIT_BITS{low_select_q[bank]}} & bank_read[bank]);
-      fout_data[BEAT_BITS-1:FLIT_BITS] = fout_data[BEAT_BITS-1:FLIT_BITS] | ({FLIT_BITS{high_select_q[bank]}} & bank_read[bank]);
+  // The fabric-out beat is selected from the bank macros' outputs into a register of its own at A+1, so that
+  // the long way to the fabric-out FIFO at the west edge starts from a register.
+  logic [SLICES-1:0][NUM_BANKS-1:0] low_select_q;
+  logic [SLICES-1:0][NUM_BANKS-1:0] high_select_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      low_select_q <= '0;
+      high_select_q <= '0;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          low_select_q[slice][bank] <= beat_q[0].valid & (beat_q[0].bank_low == 3'(bank));
+          high_select_q[slice][bank] <= beat_q[0].valid & (beat_q[0].bank_high == 3'(bank));
+        end
+      end
     end
+  end
+
+  logic [BEAT_BITS-1:0] fout_next;
+
+  always_comb begin
+    fout_next = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        fout_next[slice*SLICE_BITS +: SLICE_BITS] = fout_next[slice*SLICE_BITS +: SLICE_BITS] | ({SLICE_BITS{low_select_q[slice][bank]}} & bank_data[bank][slice*SLICE_BITS +: SLICE_BITS]);
+        fout_next[FLIT_BITS + slice*SLICE_BITS +: SLICE_BITS] = fout_next[FLIT_BITS + slice*SLICE_BITS +: SLICE_BITS] | ({SLICE_BITS{high_select_q[slice][bank]}} & bank_data[bank][slice*SLICE_BITS +: SLICE_BITS]);
+      end
+    end
+  end
+
+  logic fout_clk;
+
+  xch_clock_gate u_fout_gate (
+    .clk(clk),
+    .enable(beat_q[1].valid),
+    .test_enable(scan_en),
+    .gated_clk(fout_clk)
+  );
+
+  always_ff @(posedge fout_clk) begin
+    fout_data <= fout_next;
   end
 
   assign fout_push = push_q;

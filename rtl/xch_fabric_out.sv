@@ -20,67 +20,159 @@ module xch_fabric_out
   output logic                 empty
 );
 
-  // the output register is the first of the places
+  // the port register is the first of the places
   localparam int DEPTH = FAB_OUT_DEPTH - 1;
+  localparam int SLICES = 16;
+  localparam int SLICE_BITS = BEAT_BITS / SLICES;
+  localparam int READ_SLICES = 32;
+  localparam int READ_BITS = BEAT_BITS / READ_SLICES;
 
+  logic valid_q;
+  logic fout_valid;
   logic reserve;
-  logic transfer;
 
-  assign reserve = issue_now & check_entry.fout.valid;
-  assign transfer = fab_out_tvalid & fab_out_tready;
+  assign fout_valid = check_entry.fout.valid;
+  assign reserve = issue_now & fout_valid;
 
-  // places taken from issue to transfer
+  // Places taken from issue to transfer. Issue comes late from the middle of the block and tready from a
+  // pin at the corner, so the count takes a reservation and a transfer one cycle after them, and has_place
+  // is formed for each outcome of the edge, to be picked by the two registered events.
+  logic reserved_q;
+  logic transferred_q;
   logic [3:0] taken_q;
+  logic [3:0] taken;
+  logic [1:0][1:0] place_q;
+
+  assign taken = taken_q + 4'(reserved_q) - 4'(transferred_q);
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      reserved_q <= 1'b0;
+      transferred_q <= 1'b0;
       taken_q <= 4'd0;
-    else
-      taken_q <= taken_q + 4'(reserve) - 4'(transfer);
+      place_q <= '1;
+    end else begin
+      reserved_q <= reserve;
+      transferred_q <= valid_q & fab_out_tready;
+      taken_q <= taken;
+      for (int r = 0; r < 2; r++) begin
+        for (int t = 0; t < 2; t++)
+          place_q[r][t] <= taken + 4'(r) - 4'(t) != 4'(FAB_OUT_DEPTH);
+      end
+    end
   end
 
-  assign has_place = taken_q != 4'(FAB_OUT_DEPTH);
-  assign empty = taken_q == 4'd0;
+  assign has_place = place_q[reserved_q][transferred_q];
+  assign empty = taken == 4'd0;
 
   a_reserve_with_place : assert property (@(posedge clk) disable iff (rst) reserve |-> has_place)
     else $error("fabric-out place taken from a full FIFO");
 
-  // stored beats behind the output register
-  logic valid_q;
-  logic [3:0] stored_q;
-  logic [DEPTH-1:0] write_pointer_q;
-  logic [DEPTH-1:0] read_pointer_q;
+  // Every pushed beat is written into the store, and the port register takes the head of the store, or the
+  // pushed beat itself when the store is empty. tready reaches only the counts and two clock gates.
   logic load_output;
-  logic take_stored;
-  logic bypass;
-  logic store;
+  logic from_store;
+  logic take;
+  logic [3:0] stored_q;
+  logic [3:0] stored_kept;
+  logic [3:0] stored_taken;
+  logic [DEPTH-1:0] write_pointer_q;
 
-  assign load_output = ~valid_q | transfer;
-  assign take_stored = load_output & (stored_q != 4'd0);
-  assign bypass = load_output & (stored_q == 4'd0) & push;
-  assign store = push & ~bypass;
+  logic filled;
+  logic [3:0] stored_ready;
+  logic [3:0] stored_held;
+
+  assign load_output = ~valid_q | fab_out_tready;
+  assign from_store = stored_q != 4'd0;
+  assign filled = from_store | push;
+  assign take = load_output & filled;
+  assign stored_kept = stored_q + 4'(push);
+  assign stored_taken = stored_kept - 4'd1;
+  assign stored_ready = filled ? stored_taken : stored_kept;
+  assign stored_held = (~valid_q & filled) ? stored_taken : stored_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= 1'b0;
       stored_q <= 4'd0;
       write_pointer_q <= DEPTH'(1);
-      read_pointer_q <= DEPTH'(1);
     end else begin
-      valid_q <= ~load_output | take_stored | bypass;
-      stored_q <= stored_q + 4'(store) - 4'(take_stored);
-      if (store)
+      valid_q <= filled | (valid_q & ~fab_out_tready);
+      stored_q <= fab_out_tready ? stored_ready : stored_held;
+      if (push)
         write_pointer_q <= {write_pointer_q[DEPTH-2:0], write_pointer_q[DEPTH-1]};
-      if (take_stored)
-        read_pointer_q <= {read_pointer_q[DEPTH-2:0], read_pointer_q[DEPTH-1]};
     end
   end
 
-  a_beat_has_place : assert property (@(posedge clk) disable iff (rst) 5'(stored_q) + 5'(valid_q) <= 5'(taken_q))
+  a_push_with_place : assert property (@(posedge clk) disable iff (rst) push |-> stored_q < 4'(DEPTH))
+    else $error("fabric-out beat pushed into a full store");
+
+  a_beat_has_place : assert property (@(posedge clk) disable iff (rst) valid_q |-> 5'(stored_q) + 5'd1 <= 5'(taken))
     else $error("fabric-out beat without a place");
 
-  logic [DEPTH-1:0][BEAT_BITS-1:0] selected_data;
-  logic [DEPTH-1:0] selected_last;
+  a_store_behind_port : assert property (@(posedge clk) disable iff (rst) from_store |-> valid_q)
+    else $error("fabric-out beat stored behind an empty port register");
+
+  // Each slice of the beat has its own copy of both pointers, with a lap bit that tells a full store from
+  // an empty one, so that the port register's input select is formed beside the slice from registers that
+  // tready does not reach. The read mux has a copy of the read pointer for each half slice.
+  logic read_clk;
+  logic write_clk;
+  logic [READ_SLICES-1:0][DEPTH-1:0] read_pointer_q;
+  logic [SLICES-1:0][DEPTH-1:0] write_copy_q;
+  logic [SLICES-1:0] read_lap_q;
+  logic [SLICES-1:0] write_lap_q;
+  logic [SLICES-1:0] store_empty;
+
+  xch_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(take | rst),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  xch_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(push | rst),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    for (int r = 0; r < READ_SLICES; r++) begin
+      if (rst)
+        read_pointer_q[r] <= DEPTH'(1);
+      else
+        read_pointer_q[r] <= {read_pointer_q[r][DEPTH-2:0], read_pointer_q[r][DEPTH-1]};
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (rst)
+        read_lap_q[s] <= 1'b0;
+      else
+        read_lap_q[s] <= read_lap_q[s] ^ read_pointer_q[s*READ_SLICES/SLICES][DEPTH-1];
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (rst) begin
+        write_copy_q[s] <= DEPTH'(1);
+        write_lap_q[s] <= 1'b0;
+      end else begin
+        write_copy_q[s] <= {write_copy_q[s][DEPTH-2:0], write_copy_q[s][DEPTH-1]};
+        write_lap_q[s] <= write_lap_q[s] ^ write_copy_q[s][DEPTH-1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++)
+      store_empty[s] = (read_pointer_q[s*READ_SLICES/SLICES] & write_copy_q[s]) != '0 && read_lap_q[s] == write_lap_q[s];
+  end
+
+  // stored places
+  logic [DEPTH-1:0][BEAT_BITS-1:0] place_data;
+  logic [DEPTH-1:0] place_last;
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_place
     logic place_clk;
@@ -89,7 +181,7 @@ module xch_fabric_out
 
     xch_clock_gate u_gate (
       .clk(clk),
-      .enable(store & write_pointer_q[i]),
+      .enable(push & write_pointer_q[i]),
       .test_enable(scan_en),
       .gated_clk(place_clk)
     );
@@ -99,8 +191,8 @@ module xch_fabric_out
       last <= push_last;
     end
 
-    assign selected_data[i] = {BEAT_BITS{read_pointer_q[i]}} & data;
-    assign selected_last[i] = read_pointer_q[i] & last;
+    assign place_data[i] = data;
+    assign place_last[i] = last;
   end
 
   logic [BEAT_BITS-1:0] head_data;
@@ -110,28 +202,34 @@ module xch_fabric_out
     head_data = '0;
     head_last = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_data = head_data | selected_data[i];
-      head_last = head_last | selected_last[i];
+      for (int r = 0; r < READ_SLICES; r++)
+        head_data[r*READ_BITS +: READ_BITS] = head_data[r*READ_BITS +: READ_BITS] | ({READ_BITS{read_pointer_q[r][i]}} & place_data[i][r*READ_BITS +: READ_BITS]);
+      head_last = head_last | (read_pointer_q[0][i] & place_last[i]);
     end
   end
 
-  // port registers, held while tready is low
+  // Port registers, clocked whenever they are empty or transferred and held while tready is low. tlast is
+  // loaded only with a beat, so that it stays known while the port is idle.
+  logic output_clk;
   logic last_q;
 
-  always_ff @(posedge clk) begin
-    if (take_stored)
-      fab_out_tdata <= head_data;
-    else if (bypass)
-      fab_out_tdata <= push_data;
+  xch_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(load_output),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    for (int s = 0; s < SLICES; s++)
+      fab_out_tdata[s*SLICE_BITS +: SLICE_BITS] <= store_empty[s] ? push_data[s*SLICE_BITS +: SLICE_BITS] : head_data[s*SLICE_BITS +: SLICE_BITS];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (rst)
       last_q <= 1'b0;
-    else if (take_stored)
-      last_q <= head_last;
-    else if (bypass)
-      last_q <= push_last;
+    else if (filled)
+      last_q <= from_store ? head_last : push_last;
   end
 
   assign fab_out_tvalid = valid_q & out_enable;

@@ -48,23 +48,37 @@ module xch_link_tx
 
   // credit counter
   // A returned credit counts from the edge that takes it into credit_q, so the
-  // count is counter_q plus credit_q and no adder sits between pin and register.
+  // count is counter plus credit_q and no adder sits between pin and register.
+  // The credit of a transmit is subtracted one cycle after its issue, and the
+  // flag for the checker is formed before the edge with and without a transmit,
+  // so that issue drives two registers here.
   logic credit_q;
+  logic used_q;
+  logic available_q;
   logic [7:0] counter_q;
+  logic [7:0] counter;
   logic [7:0] count;
+  logic used;
+
+  assign used = issue_now & transmit;
+  assign counter = counter_q - 8'(used_q);
+  assign count = counter + 8'(credit_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_q <= 1'b0;
+      used_q <= 1'b0;
       counter_q <= config_credit;
+      available_q <= config_credit != 8'd0;
     end else begin
       credit_q <= tx_credit;
-      counter_q <= counter_q + 8'(credit_q) - 8'(issue_now & transmit);
+      used_q <= used;
+      counter_q <= count;
+      available_q <= (used ? count != 8'd1 : count != 8'd0) | tx_credit;
     end
   end
 
-  assign count = counter_q + 8'(credit_q);
-  assign credit_available = (counter_q != 8'd0) | credit_q;
+  assign credit_available = available_q;
   assign credit_full = count == config_credit;
 
   a_transmit_with_credit : assert property (@(posedge clk) disable iff (rst) issue_now & transmit |-> credit_available)

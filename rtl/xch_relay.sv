@@ -34,33 +34,46 @@ module xch_relay
   logic [6:0] count;
   logic [5:0] head;
   logic [5:0] head_next;
+  logic [5:0] head_second;
   logic [5:0] tail;
   logic [7:0] slot_time;
   logic head_loading;
 
   // Issue is the latest signal of the cycle, so every state register takes its value after issue from registers
-  // and has issue_now as its only enable.
+  // and is clocked through a gate that issue opens, which leaves issue one gate to drive.
   logic [6:0] count_after;
   logic [5:0] head_after;
   logic [5:0] head_next_after;
+  logic [5:0] head_second_after;
   logic [5:0] tail_after;
+  logic state_clk;
 
   assign count_after = count + 7'(check_write) - 7'(check_read);
   assign head_after = check_read ? head_next : head;
-  assign head_next_after = check_read ? head_next + 6'd1 : head_next;
+  assign head_next_after = check_read ? head_second : head_next;
+  assign head_second_after = check_read ? head_second + 6'd1 : head_second;
   assign tail_after = check_write ? tail + 6'd1 : tail;
 
-  always_ff @(posedge clk) begin
+  xch_clock_gate u_state_gate (
+    .clk(clk),
+    .enable(issue_now | rst),
+    .test_enable(scan_en),
+    .gated_clk(state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (rst) begin
       count <= '0;
       head <= '0;
       head_next <= 6'd1;
+      head_second <= 6'd2;
       tail <= '0;
       slot_time <= '0;
-    end else if (issue_now) begin
+    end else begin
       count <= count_after;
       head <= head_after;
       head_next <= head_next_after;
+      head_second <= head_second_after;
       tail <= tail_after;
       slot_time <= slot_time + 8'd1;
     end
@@ -111,17 +124,42 @@ module xch_relay
 
   // The head register bypasses the store for the flit written in the cycle before, which covers a write into
   // an empty buffer. That flit's release slot is at least two slots ahead, so it is not due meanwhile.
+  // The release slots of the head's successor and of the place after it are read a cycle ahead, as the store
+  // is a 64-way mux, and an issued read picks the second. A write and a read of one buffer in one entry is a
+  // conflict, so the written place is compared with the successor before the issue edge, where neither moves.
+  logic [7:0] successor_release_q;
+  logic [7:0] second_release_q;
   logic [7:0] next_release;
-
-  assign next_release = issue_write && issue_address == head_next ? issue_release : release_slot[head_next];
+  logic write_at_head_next;
 
   always_ff @(posedge clk) begin
-    if (issue_now && check_read) begin
-      head_release <= next_release;
-    end else if (head_loading) begin
-      head_release <= issue_release;
-    end
+    successor_release_q <= (issue_write && issue_address == head_next) ? issue_release : release_slot[head_next];
+    second_release_q <= (issue_write && issue_address == head_second) ? issue_release : release_slot[head_second];
+    write_at_head_next <= tail == head_next;
   end
+
+  assign next_release = (issue_write && write_at_head_next) ? issue_release : (issue_read ? second_release_q : successor_release_q);
+
+  a_write_at_head_next : assert property (@(posedge clk) disable iff (rst) issue_write |-> write_at_head_next == (issue_address == head_next))
+    else $error("relay %0d: written place misjudged against the head", INDEX);
+
+  // A read never issues while the head is loading, as the head is then not due, so the load selects the
+  // new value from a register and issue only opens the gate.
+  logic release_clk;
+
+  xch_clock_gate u_release_gate (
+    .clk(clk),
+    .enable((issue_now && check_read) || head_loading),
+    .test_enable(scan_en),
+    .gated_clk(release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    head_release <= head_loading ? issue_release : next_release;
+  end
+
+  a_no_read_while_loading : assert property (@(posedge clk) disable iff (rst) issue_now && check_read |-> !head_loading)
+    else $error("relay %0d: read issued while the head release slot is loading", INDEX);
 
   assign head_due = !head_loading && head_release == slot_time;
 

@@ -18,7 +18,9 @@ module xch_sequencer
   input  logic [3:0] stop_code,
   input  logic fout_empty,
   input  logic [LINKS-1:0] credit_full,
-  output entry_t fetch_entry,
+  output entry_t fetch_entry_0,
+  output entry_t fetch_entry_1,
+  output logic fetch_buffer,
   output logic check_valid,
   output entry_t check_entry,
   output logic issue_valid,
@@ -63,7 +65,6 @@ module xch_sequencer
   logic buffer_next;
 
   assign rate_quiet = !in_flight && fout_empty && &credit_full;
-  assign write_accept = cmd_valid && cmd_code == CMD_WRITE_ENTRY && !(accept_enable && cmd_buffer == buffer_next);
   assign start_accept = cmd_valid && cmd_code == CMD_START && stopped;
   assign stop_accept = cmd_valid && cmd_code == CMD_STOP && accept_enable;
   assign swap_accept = cmd_valid && cmd_code == CMD_SWAP;
@@ -94,17 +95,50 @@ module xch_sequencer
   logic [7:0] swap_frame;
   logic swap_hit;
 
-  // the end bit is taken beside the wide read mux, whose select has a large load
-  logic [1:0] fetch_from;
+  // The end bit is taken beside the wide read mux, and the mux has its own copies of the active buffer, one
+  // for each slice of the entry, as its select has a large load. The checker has one more.
+  localparam int SELECT_COPIES = 8;
+  localparam int SELECT_BITS = $bits(entry_t) / SELECT_COPIES;
 
-  assign fetched = active_buffer ? schedule_entry_1 : schedule_entry_0;
+  logic [1:0] fetch_from;
+  logic [SELECT_COPIES:0] fetch_select;
+  logic [$bits(entry_t)-1:0] fetched_bits;
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : gen_fetch_slice
+    assign fetched_bits[c*SELECT_BITS +: SELECT_BITS] = fetch_select[c] ? schedule_entry_1[c*SELECT_BITS +: SELECT_BITS] : schedule_entry_0[c*SELECT_BITS +: SELECT_BITS];
+  end
+
+  assign fetched = entry_t'(fetched_bits);
+  assign fetch_buffer = fetch_select[SELECT_COPIES];
   assign fetch_end = fetch_valid && ((fetch_from[0] && schedule_entry_0.end_frame) || (fetch_from[1] && schedule_entry_1.end_frame));
-  assign fetch_entry = fetched;
+  assign fetch_entry_0 = schedule_entry_0;
+  assign fetch_entry_1 = schedule_entry_1;
   assign start_now = armed && frame_sync_q;
   assign enter_now = start_now || fetch_end;
-  assign buffer_next = active_buffer ^ (enter_now && swap_hit);
-  assign read_now = (start_now || fetch_valid) && !(enter_now && stop_hit);
   assign read_address = fetch_end ? 8'd0 : fetch_next;
+
+  // The schedule ports are formed with and without a frame start at this edge, and the frame sync port
+  // register, which sits at the pins and is the latest input of the cycle, picks one.
+  logic write_command;
+  logic enter_started;
+  logic buffer_started;
+  logic buffer_kept;
+  logic read_started;
+  logic read_kept;
+  logic write_started;
+  logic write_kept;
+
+  assign write_command = cmd_valid && cmd_code == CMD_WRITE_ENTRY;
+  assign enter_started = armed || fetch_end;
+  assign buffer_started = active_buffer ^ (enter_started && swap_hit);
+  assign buffer_kept = active_buffer ^ (fetch_end && swap_hit);
+  assign read_started = (armed || fetch_valid) && !(enter_started && stop_hit);
+  assign read_kept = fetch_valid && !(fetch_end && stop_hit);
+  assign write_started = write_command && !(accept_enable && cmd_buffer == buffer_started);
+  assign write_kept = write_command && !(accept_enable && cmd_buffer == buffer_kept);
+  assign buffer_next = frame_sync_q ? buffer_started : buffer_kept;
+  assign read_now = frame_sync_q ? read_started : read_kept;
+  assign write_accept = frame_sync_q ? write_started : write_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,6 +197,21 @@ module xch_sequencer
     end
   end
 
+  // the hits are formed with and without entering a frame, as enter_now comes late from the frame sync pin
+  logic [7:0] enter_frame_entered;
+  logic [7:0] enter_frame_kept;
+  logic stop_hit_entered;
+  logic stop_hit_kept;
+  logic swap_hit_entered;
+  logic swap_hit_kept;
+
+  assign enter_frame_entered = start_accept ? cmd_frame : enter_frame + 8'd1;
+  assign enter_frame_kept = start_accept ? cmd_frame : enter_frame;
+  assign stop_hit_entered = (stop_accept || (stop_pending && !stop_hit)) && stop_frame_next == enter_frame_entered;
+  assign stop_hit_kept = (stop_accept || stop_pending) && stop_frame_next == enter_frame_kept;
+  assign swap_hit_entered = (swap_accept ? accept_enable : (swap_pending && !swap_hit)) && swap_frame_next == enter_frame_entered;
+  assign swap_hit_kept = (swap_accept ? accept_enable : swap_pending) && swap_frame_next == enter_frame_kept;
+
   always_ff @(posedge clk) begin
     enter_frame <= enter_frame_next;
     stop_frame <= stop_frame_next;
@@ -176,15 +225,18 @@ module xch_sequencer
       swap_pending <= 1'b0;
       swap_hit <= 1'b0;
       active_buffer <= 1'b0;
+      fetch_select <= '0;
     end else begin
       stop_pending <= stop_pending_next;
-      stop_hit <= stop_pending_next && stop_frame_next == enter_frame_next;
+      stop_hit <= enter_now ? stop_hit_entered : stop_hit_kept;
       swap_pending <= swap_pending_next;
-      swap_hit <= swap_pending_next && swap_frame_next == enter_frame_next;
+      swap_hit <= enter_now ? swap_hit_entered : swap_hit_kept;
       if (swap_accept && !accept_enable) begin
         active_buffer <= !active_buffer;
+        fetch_select <= {(SELECT_COPIES + 1){!active_buffer}};
       end else begin
         active_buffer <= buffer_next;
+        fetch_select <= {(SELECT_COPIES + 1){buffer_next}};
       end
     end
   end
@@ -194,12 +246,21 @@ module xch_sequencer
   logic [7:0] schedule_address_0;
   logic [7:0] schedule_address_1;
 
-  assign schedule_write[0] = write_accept && !cmd_buffer;
-  assign schedule_write[1] = write_accept && cmd_buffer;
-  assign schedule_read[0] = read_now && !buffer_next;
-  assign schedule_read[1] = read_now && buffer_next;
-  assign schedule_address_0 = schedule_write[0] ? cmd_index : read_address;
-  assign schedule_address_1 = schedule_write[1] ? cmd_index : read_address;
+  logic [7:0] address_started_0;
+  logic [7:0] address_started_1;
+  logic [7:0] address_kept_0;
+  logic [7:0] address_kept_1;
+
+  assign address_started_0 = (write_started && !cmd_buffer) ? cmd_index : read_address;
+  assign address_started_1 = (write_started && cmd_buffer) ? cmd_index : read_address;
+  assign address_kept_0 = (write_kept && !cmd_buffer) ? cmd_index : read_address;
+  assign address_kept_1 = (write_kept && cmd_buffer) ? cmd_index : read_address;
+  assign schedule_write[0] = frame_sync_q ? write_started && !cmd_buffer : write_kept && !cmd_buffer;
+  assign schedule_write[1] = frame_sync_q ? write_started && cmd_buffer : write_kept && cmd_buffer;
+  assign schedule_read[0] = frame_sync_q ? read_started && !buffer_started : read_kept && !buffer_kept;
+  assign schedule_read[1] = frame_sync_q ? read_started && buffer_started : read_kept && buffer_kept;
+  assign schedule_address_0 = frame_sync_q ? address_started_0 : address_kept_0;
+  assign schedule_address_1 = frame_sync_q ? address_started_1 : address_kept_1;
 
   xch_sram_schedule u_schedule_0 (
     .clk(clk),
@@ -258,26 +319,36 @@ module xch_sequencer
     end
   end
 
-  // frame counter and slot time
+  // frame counter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_counter <= '0;
+    end else if (start_now) begin
+      frame_counter <= enter_frame;
+    end else if (issue_now && check_entry.end_frame) begin
+      frame_counter <= frame_counter + 8'd1;
+    end
+  end
+
+  // The slot time and the stamp history take an issue one cycle after it, from the issue record, and the
+  // values for the entry under check add the issue of the last edge. Issue thus drives one register here.
+  logic issued;
+  logic [7:0] slot_count;
   logic [7:0] slot_time;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_counter <= '0;
-      slot_time <= '0;
+      issued <= 1'b0;
+      slot_count <= '0;
     end else begin
-      if (start_now) begin
-        frame_counter <= enter_frame;
-      end else if (issue_now && check_entry.end_frame) begin
-        frame_counter <= frame_counter + 8'd1;
-      end
-      if (issue_now) begin
-        slot_time <= slot_time + 8'd1;
-      end
+      issued <= issue_now;
+      slot_count <= slot_time;
     end
   end
 
-  // stamps of the last 15 issued entries
+  assign slot_time = slot_count + 8'(issued);
+
+  // stamps of the last 15 issued entries, as of the last edge but one
   localparam int HISTORY = 15;
 
   stamp_t check_stamp;
@@ -291,14 +362,14 @@ module xch_sequencer
   always_ff @(posedge clk) begin
     if (rst) begin
       history_valid <= '0;
-    end else if (issue_now) begin
+    end else if (issued) begin
       history_valid <= {history_valid[HISTORY-2:0], 1'b1};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_now) begin
-      history[0] <= check_stamp;
+    if (issued) begin
+      history[0] <= issue.stamp;
       for (int k = 1; k < HISTORY; k++) begin
         history[k] <= history[k-1];
       end
@@ -311,12 +382,13 @@ module xch_sequencer
 
   always_comb begin
     reference[0] = check_stamp;
-    for (int k = 1; k <= HISTORY; k++) begin
-      reference[k] = history[k-1];
+    reference[1] = issued ? issue.stamp : history[0];
+    for (int k = 2; k <= HISTORY; k++) begin
+      reference[k] = issued ? history[k-2] : history[k-1];
     end
   end
 
-  assign reference_valid = {history_valid, 1'b1};
+  assign reference_valid = issued ? {history_valid[HISTORY-2:0], 2'b11} : {history_valid, 1'b1};
   assign expect_stamp = reference[config_rx_lag];
   assign expect_valid = reference_valid[config_rx_lag];
 
@@ -343,7 +415,8 @@ module xch_sequencer
 
   assign in_flight = issue_valid || |flight;
 
-  // frame stop status
+  // Frame stop status. Until a stop by error the registers follow the checker, whose code is ERR_NONE without
+  // a stop, so that the late stop reaches them through data and not through their enable.
   logic [3:0] error_code;
   logic [7:0] error_index;
 
@@ -351,9 +424,9 @@ module xch_sequencer
     if (rst) begin
       error_code <= ERR_NONE;
       error_index <= '0;
-    end else if (error_now) begin
+    end else if (state != STATE_ERROR) begin
       error_code <= stop_code;
-      error_index <= check_index;
+      error_index <= stop ? check_index : 8'd0;
     end
   end
 

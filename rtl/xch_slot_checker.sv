@@ -5,8 +5,10 @@ module xch_slot_checker
 ) (
   input  logic clk,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  entry_t fetch_entry,
+  input  entry_t fetch_entry_0,
+  input  entry_t fetch_entry_1,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic fetch_buffer,
   input  logic check_valid,
   input  logic [LINKS-1:0] credit_available,
   input  logic [RELAYS-1:0] relay_empty,
@@ -25,141 +27,169 @@ module xch_slot_checker
 
   localparam int BANK_ACCESSES = 8;
 
-  // bank accesses: tx0, tx1, rx0, rx1, fin low and high, fout low and high
-  logic [BANK_ACCESSES-1:0] bank_valid;
-  logic [BANK_ACCESSES-1:0][2:0] bank;
+  // The entry checks are formed for the output of each schedule buffer, and the buffer that was read picks one
+  // set, so that the wide read mux of the sequencer is not in front of them.
+  typedef struct packed {
+    logic [4:1] conflict;
+    logic [RELAYS-1:0] relay_read;
+    logic [RELAYS-1:0] relay_write;
+    logic [LINKS-1:0] transmit;
+    logic fin_valid;
+    logic fin_last;
+    logic fout_valid;
+  } entry_checks_t;
 
-  assign bank_valid[0] = fetch_entry.tx0.valid;
-  assign bank_valid[1] = fetch_entry.tx1.valid;
-  assign bank_valid[2] = fetch_entry.rx0.valid;
-  assign bank_valid[3] = fetch_entry.rx1.valid;
-  assign bank_valid[4] = fetch_entry.fin.valid;
-  assign bank_valid[5] = fetch_entry.fin.valid;
-  assign bank_valid[6] = fetch_entry.fout.valid;
-  assign bank_valid[7] = fetch_entry.fout.valid;
-  assign bank[0] = fetch_entry.tx0.bank;
-  assign bank[1] = fetch_entry.tx1.bank;
-  assign bank[2] = fetch_entry.rx0.bank;
-  assign bank[3] = fetch_entry.rx1.bank;
-  assign bank[4] = fetch_entry.fin.bank_lo;
-  assign bank[5] = fetch_entry.fin.bank_hi;
-  assign bank[6] = fetch_entry.fout.bank_lo;
-  assign bank[7] = fetch_entry.fout.bank_hi;
+  entry_checks_t [1:0] checks;
 
-  // relay accesses: rw0, rw1, rr0, rr1
-  logic [3:0] relay_valid;
-  logic [3:0][1:0] relay;
+  for (genvar b = 0; b < 2; b++) begin : gen_buffer
+    entry_t entry;
 
-  assign relay_valid[0] = fetch_entry.rw0.valid;
-  assign relay_valid[1] = fetch_entry.rw1.valid;
-  assign relay_valid[2] = fetch_entry.rr0.valid;
-  assign relay_valid[3] = fetch_entry.rr1.valid;
-  assign relay[0] = fetch_entry.rw0.buffer;
-  assign relay[1] = fetch_entry.rw1.buffer;
-  assign relay[2] = fetch_entry.rr0.buffer;
-  assign relay[3] = fetch_entry.rr1.buffer;
+    assign entry = b == 0 ? fetch_entry_0 : fetch_entry_1;
 
-  // transmits: tx0, tx1, rr0, rr1
-  logic [3:0] tx_valid;
-  logic [3:0][1:0] tx_link;
+    // bank accesses: tx0, tx1, rx0, rx1, fin low and high, fout low and high
+    logic [BANK_ACCESSES-1:0] bank_valid;
+    logic [BANK_ACCESSES-1:0][2:0] bank;
 
-  assign tx_valid[0] = fetch_entry.tx0.valid;
-  assign tx_valid[1] = fetch_entry.tx1.valid;
-  assign tx_valid[2] = fetch_entry.rr0.valid;
-  assign tx_valid[3] = fetch_entry.rr1.valid;
-  assign tx_link[0] = fetch_entry.tx0.link;
-  assign tx_link[1] = fetch_entry.tx1.link;
-  assign tx_link[2] = fetch_entry.rr0.link;
-  assign tx_link[3] = fetch_entry.rr1.link;
+    assign bank_valid[0] = entry.tx0.valid;
+    assign bank_valid[1] = entry.tx1.valid;
+    assign bank_valid[2] = entry.rx0.valid;
+    assign bank_valid[3] = entry.rx1.valid;
+    assign bank_valid[4] = entry.fin.valid;
+    assign bank_valid[5] = entry.fin.valid;
+    assign bank_valid[6] = entry.fout.valid;
+    assign bank_valid[7] = entry.fout.valid;
+    assign bank[0] = entry.tx0.bank;
+    assign bank[1] = entry.tx1.bank;
+    assign bank[2] = entry.rx0.bank;
+    assign bank[3] = entry.rx1.bank;
+    assign bank[4] = entry.fin.bank_lo;
+    assign bank[5] = entry.fin.bank_hi;
+    assign bank[6] = entry.fout.bank_lo;
+    assign bank[7] = entry.fout.bank_hi;
 
-  // receives: rx0, rx1, rw0, rw1
-  logic [3:0] rx_valid;
-  logic [3:0][1:0] rx_link;
+    // relay accesses: rw0, rw1, rr0, rr1
+    logic [3:0] relay_valid;
+    logic [3:0][1:0] relay;
 
-  assign rx_valid[0] = fetch_entry.rx0.valid;
-  assign rx_valid[1] = fetch_entry.rx1.valid;
-  assign rx_valid[2] = fetch_entry.rw0.valid;
-  assign rx_valid[3] = fetch_entry.rw1.valid;
-  assign rx_link[0] = fetch_entry.rx0.link;
-  assign rx_link[1] = fetch_entry.rx1.link;
-  assign rx_link[2] = fetch_entry.rw0.link;
-  assign rx_link[3] = fetch_entry.rw1.link;
+    assign relay_valid[0] = entry.rw0.valid;
+    assign relay_valid[1] = entry.rw1.valid;
+    assign relay_valid[2] = entry.rr0.valid;
+    assign relay_valid[3] = entry.rr1.valid;
+    assign relay[0] = entry.rw0.buffer;
+    assign relay[1] = entry.rw1.buffer;
+    assign relay[2] = entry.rr0.buffer;
+    assign relay[3] = entry.rr1.buffer;
 
-  // conflicts within the entry
-  logic bank_conflict;
-  logic relay_conflict;
-  logic tx_conflict;
-  logic rx_conflict;
+    // transmits: tx0, tx1, rr0, rr1
+    logic [3:0] tx_valid;
+    logic [3:0][1:0] tx_link;
 
-  logic bank_missing;
+    assign tx_valid[0] = entry.tx0.valid;
+    assign tx_valid[1] = entry.tx1.valid;
+    assign tx_valid[2] = entry.rr0.valid;
+    assign tx_valid[3] = entry.rr1.valid;
+    assign tx_link[0] = entry.tx0.link;
+    assign tx_link[1] = entry.tx1.link;
+    assign tx_link[2] = entry.rr0.link;
+    assign tx_link[3] = entry.rr1.link;
 
-  if (NUM_BANKS < 8) begin : gen_missing
+    // receives: rx0, rx1, rw0, rw1
+    logic [3:0] rx_valid;
+    logic [3:0][1:0] rx_link;
+
+    assign rx_valid[0] = entry.rx0.valid;
+    assign rx_valid[1] = entry.rx1.valid;
+    assign rx_valid[2] = entry.rw0.valid;
+    assign rx_valid[3] = entry.rw1.valid;
+    assign rx_link[0] = entry.rx0.link;
+    assign rx_link[1] = entry.rx1.link;
+    assign rx_link[2] = entry.rw0.link;
+    assign rx_link[3] = entry.rw1.link;
+
+    // conflicts within the entry
+    logic bank_conflict;
+    logic relay_conflict;
+    logic tx_conflict;
+    logic rx_conflict;
+
+    logic bank_missing;
+
+    if (NUM_BANKS < 8) begin : gen_missing
+      always_comb begin
+        bank_missing = 1'b0;
+        for (int a = 0; a < BANK_ACCESSES; a++) begin
+          if (bank_valid[a] && 32'(bank[a]) >= NUM_BANKS) begin
+            bank_missing = 1'b1;
+          end
+        end
+      end
+    end else begin : gen_built
+      assign bank_missing = 1'b0;
+    end
+
     always_comb begin
-      bank_missing = 1'b0;
+      bank_conflict = bank_missing;
       for (int a = 0; a < BANK_ACCESSES; a++) begin
-        if (bank_valid[a] && 32'(bank[a]) >= NUM_BANKS) begin
-          bank_missing = 1'b1;
+        for (int c = a + 1; c < BANK_ACCESSES; c++) begin
+          if (bank_valid[a] && bank_valid[c] && bank[a] == bank[c]) begin
+            bank_conflict = 1'b1;
+          end
         end
       end
     end
-  end else begin : gen_built
-    assign bank_missing = 1'b0;
-  end
 
-  always_comb begin
-    bank_conflict = bank_missing;
-    for (int a = 0; a < BANK_ACCESSES; a++) begin
-      for (int b = a + 1; b < BANK_ACCESSES; b++) begin
-        if (bank_valid[a] && bank_valid[b] && bank[a] == bank[b]) begin
-          bank_conflict = 1'b1;
+    always_comb begin
+      relay_conflict = 1'b0;
+      tx_conflict = 1'b0;
+      rx_conflict = 1'b0;
+      for (int a = 0; a < 4; a++) begin
+        for (int c = a + 1; c < 4; c++) begin
+          if (relay_valid[a] && relay_valid[c] && relay[a] == relay[c]) begin
+            relay_conflict = 1'b1;
+          end
+          if (tx_valid[a] && tx_valid[c] && tx_link[a] == tx_link[c]) begin
+            tx_conflict = 1'b1;
+          end
+          if (rx_valid[a] && rx_valid[c] && rx_link[a] == rx_link[c]) begin
+            rx_conflict = 1'b1;
+          end
         end
       end
     end
-  end
 
-  always_comb begin
-    relay_conflict = 1'b0;
-    tx_conflict = 1'b0;
-    rx_conflict = 1'b0;
-    for (int a = 0; a < 4; a++) begin
-      for (int b = a + 1; b < 4; b++) begin
-        if (relay_valid[a] && relay_valid[b] && relay[a] == relay[b]) begin
-          relay_conflict = 1'b1;
-        end
-        if (tx_valid[a] && tx_valid[b] && tx_link[a] == tx_link[b]) begin
-          tx_conflict = 1'b1;
-        end
-        if (rx_valid[a] && rx_valid[b] && rx_link[a] == rx_link[b]) begin
-          rx_conflict = 1'b1;
-        end
-      end
-    end
-  end
+    // selects of the entry
+    logic [RELAYS-1:0] relay_read;
+    logic [RELAYS-1:0] relay_write;
+    logic [LINKS-1:0] transmit;
 
-  // selects of the entry
-  logic [RELAYS-1:0] relay_read;
-  logic [RELAYS-1:0] relay_write;
-  logic [LINKS-1:0] transmit;
+    always_comb begin
+      relay_read = '0;
+      relay_write = '0;
+      transmit = '0;
+      for (int a = 0; a < 2; a++) begin
+        if (relay_valid[a]) begin
+          relay_write[relay[a]] = 1'b1;
+        end
+      end
+      for (int a = 2; a < 4; a++) begin
+        if (relay_valid[a]) begin
+          relay_read[relay[a]] = 1'b1;
+        end
+      end
+      for (int a = 0; a < 4; a++) begin
+        if (tx_valid[a]) begin
+          transmit[tx_link[a]] = 1'b1;
+        end
+      end
+    end
 
-  always_comb begin
-    relay_read = '0;
-    relay_write = '0;
-    transmit = '0;
-    for (int a = 0; a < 2; a++) begin
-      if (relay_valid[a]) begin
-        relay_write[relay[a]] = 1'b1;
-      end
-    end
-    for (int a = 2; a < 4; a++) begin
-      if (relay_valid[a]) begin
-        relay_read[relay[a]] = 1'b1;
-      end
-    end
-    for (int a = 0; a < 4; a++) begin
-      if (tx_valid[a]) begin
-        transmit[tx_link[a]] = 1'b1;
-      end
-    end
+    assign checks[b].conflict = {rx_conflict, tx_conflict, relay_conflict, bank_conflict};
+    assign checks[b].relay_read = relay_read;
+    assign checks[b].relay_write = relay_write;
+    assign checks[b].transmit = transmit;
+    assign checks[b].fin_valid = entry.fin.valid;
+    assign checks[b].fin_last = entry.fin_last;
+    assign checks[b].fout_valid = entry.fout.valid;
   end
 
   // The entry checks and selects are registered beside the entry under check, so that only the units' state
@@ -173,13 +203,7 @@ module xch_slot_checker
   logic fout_valid_q;
 
   always_ff @(posedge clk) begin
-    conflict_q <= {rx_conflict, tx_conflict, relay_conflict, bank_conflict};
-    relay_read_q <= relay_read;
-    relay_write_q <= relay_write;
-    transmit_q <= transmit;
-    fin_valid_q <= fetch_entry.fin.valid;
-    fin_last_q <= fetch_entry.fin_last;
-    fout_valid_q <= fetch_entry.fout.valid;
+    {conflict_q, relay_read_q, relay_write_q, transmit_q, fin_valid_q, fin_last_q, fout_valid_q} <= checks[fetch_buffer];
   end
 
   // state of the units
