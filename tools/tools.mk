@@ -12,3 +12,4 @@ tools-check:
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing ASAP7 platform in FLOW_HOME"; exit 1; }
+include tools/scan.mk
