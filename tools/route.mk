@@ -45,9 +45,10 @@ $(eval $(call route_inputs,4_cts,$(ROUTE_RESULTS)/3_place.odb $(ROUTE_RESULTS)/3
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_STAMPS)/4_cts.sum
 	$(ROUTE_ORFS) do-4_1_cts do-4_cts
 
-# Global routing stops with an error on overflow. The congestion table of its
-# last full pass is kept as a report either way, and overflow left in it or in
-# the incremental passes after repair fails the stage.
+# Global routing runs with the flow's arguments. The congestion table of its
+# last full pass is kept as a report either way. Overflow left in it, or in
+# the incremental passes after repair, fails the stage unless the flow's
+# arguments allow congestion; then it is printed and detailed routing follows.
 $(eval $(call route_inputs,5_1_grt,$(ROUTE_RESULTS)/4_cts.odb $(ROUTE_RESULTS)/4_cts.sdc $(ROUTE_COMMON)))
 $(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_STAMPS)/5_1_grt.sum
 	status=0; $(ROUTE_ORFS) do-5_1_grt || status=$$?; \
@@ -58,6 +59,8 @@ $(ROUTE_RESULTS)/5_1_grt.odb: $(ROUTE_STAMPS)/5_1_grt.sum
 	test $$status -eq 0 || exit $$status; \
 	awk '/^Total/ { found = 1; total = $$NF } END { exit !(found && total == 0) }' $(ROUTE_REPORTS)/5_1_grt_overflow.rpt \
 		&& ! grep -q 'GRT-0115' $(ROUTE_LOGS)/5_1_grt.log \
+		|| { grep -q '^global_route .*-allow_congestion' $(ROUTE_LOGS)/5_1_grt.log \
+			&& echo "global route left overflow, allowed by the flow's arguments"; } \
 		|| { mv $@ $(ROUTE_RESULTS)/5_1_grt-failed.odb; echo "global route left overflow"; exit 1; }
 
 # Detailed routing stops on unrouted nets. The router's markers are counted
