@@ -50,7 +50,10 @@ export TAPCELL_TCL = $(SCRIPTS_DIR)/noop.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.60
+# The bank and link buses crowd the channels beside the macros; at a target
+# density of 0.50 the placer spreads the logic bands evenly, which halves the
+# global router's overflow against 0.60 (runs/route_trial_2.rst).
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export XCH_SCAN_CHAINS = 16
 
@@ -75,6 +78,11 @@ export HOLD_SLACK_MARGIN = 15
 # cells' pins and is reached from M2, so routing starts there.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# The first full pass routes in detail whatever global routing leaves, so that
+# the sign-off sees a whole layout; the overflow left is reported by the
+# routing stage and judged with the router's markers.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

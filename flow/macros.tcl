@@ -125,15 +125,25 @@ set east_x [expr {$west_x + $bank_width + $bank_channel}]
 set column_x [expr {$east_x + $bank_width + $crossbar_band}]
 
 # banks in two columns of four from the north edge, pins facing the channel
+# The read and write buses of all eight banks cross bank column E on their way
+# to the crossbar band. Over a macro only M6 runs east-west, so the columns
+# are spread over the core height: the height left over is split into four
+# equal channels, three between the banks and one below the last bank for
+# the south pins, each open to M2, M4 and M6 across the column.
+set bank_height [[[lindex $banks 0] getMaster] getHeight]
+set bank_channel_height [expr {($core_y1 - $core_y0 - 4 * $bank_height) / 4 - 2 * $track_step}]
+if {$bank_channel_height < $channel} {
+  error "bank columns need [expr {(4 * $bank_height + 4 * $channel) / double($dbu)}] um of height"
+}
 set top $core_y1
 foreach inst [lrange $banks 0 3] {
   set y [snap_place $inst $west_x [expr {$top - [[$inst getMaster] getHeight]}] east]
-  set top [expr {$y - $channel}]
+  set top [expr {$y - $bank_channel_height}]
 }
 set top $core_y1
 foreach inst [lrange $banks 4 7] {
   set y [snap_place $inst $east_x [expr {$top - [[$inst getMaster] getHeight]}] west]
-  set top [expr {$y - $channel}]
+  set top [expr {$y - $bank_channel_height}]
 }
 
 # macro column from north to south edge
