@@ -728,9 +728,10 @@ def run_conflicts():
         for role in ("rw0", "rw1"):
             for relay in range(RELAYS):
                 case.label()
+                # the longest padding, so that the buffer fills before its head is due
                 full = [Entry(end=k == 4) for k in range(5)]
                 for k, entry in enumerate(full):
-                    setattr(entry, role, RelayWrite(relay, k % 4, 0))
+                    setattr(entry, role, RelayWrite(relay, k % 4, 63))
                 load_changes(case, buffer, full)
                 use_buffer(case, buffer)
                 case.run(100, 120)
@@ -789,7 +790,8 @@ def run_relay():
         case.load(buffer, timed)
         use_buffer(case, buffer)
         case.run(40, 43)
-        if case.model.code != 6 or case.model.index != read_at:
+        # an early read stops the frame where it is read, a late one where its head was due
+        if case.model.code != 6 or case.model.index != min(read_at, 4 + 2 + padding):
             raise ModelError("mistimed relay case ended with code %d" % case.model.code)
         fail_and_recover(case)
     case.finish()
@@ -865,8 +867,11 @@ def run_credits():
         for link in range(LINKS):
             for role in ("tx0", "tx1", "rr0", "rr1"):
                 case.label()
-                entries = [Entry(tx0=Local(0, 255, link)), Entry(), Entry(rw0=RelayWrite(0, (link + 1) % 4, 0)), Entry(),
-                           Entry(end=True)]
+                # The relay flit is written only for the relay reads, since a flit that is due and not read stops
+                # the frame with code 6.
+                entries = [Entry(tx0=Local(0, 255, link)), Entry(), Entry(), Entry(), Entry(end=True)]
+                if role.startswith("rr"):
+                    entries[2] = Entry(rw0=RelayWrite(0, (link + 1) % 4, 0))
                 setattr(entries[4], role, RelayRead(0, link) if role.startswith("rr") else Local(1, 255, link))
                 load_changes(case, buffer, entries)
                 use_buffer(case, buffer)

@@ -427,6 +427,11 @@ class Engine:
                     codes.append(RELAY_EMPTY)
                 elif self.relays[read.buffer][0][1] != slot_time:
                     codes.append(RELAY_MISTIMED)
+        # a head that reaches its release slot in an entry that does not read its buffer is late
+        read_buffers = {read.buffer for read in (entry.rr0, entry.rr1) if read}
+        for buffer, flits in enumerate(self.relays):
+            if buffer not in read_buffers and flits and flits[0][1] == slot_time:
+                codes.append(RELAY_MISTIMED)
         for write in (entry.rw0, entry.rw1):
             if write and len(self.relays[write.buffer]) >= RELAY_DEPTH:
                 codes.append(RELAY_FULL)

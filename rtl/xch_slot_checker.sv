@@ -208,6 +208,8 @@ module xch_slot_checker
 
   // state of the units
   logic relay_read_empty;
+  logic relay_read_early;
+  logic relay_head_late;
   logic relay_read_mistimed;
   logic relay_write_full;
   logic no_credit;
@@ -216,7 +218,10 @@ module xch_slot_checker
   logic fout_full;
 
   assign relay_read_empty = |(relay_read_q & relay_empty);
-  assign relay_read_mistimed = |(relay_read_q & ~relay_empty & ~relay_head_due);
+  // A read of a head that is not due is early; a due head in an entry that does not read its buffer is late.
+  assign relay_read_early = |(relay_read_q & ~relay_empty & ~relay_head_due);
+  assign relay_head_late = |(~relay_read_q & ~relay_empty & relay_head_due);
+  assign relay_read_mistimed = relay_read_early | relay_head_late;
   assign relay_write_full = |(relay_write_q & relay_full);
   assign no_credit = |(transmit_q & ~credit_available);
   assign fin_empty = fin_valid_q && !fin_has_beat;
