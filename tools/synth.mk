@@ -1,5 +1,5 @@
 BUILD ?= build
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(abspath $(BUILD))/synth
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_SDC := constraints/xch_flow.sdc
 
