@@ -27,3 +27,47 @@ given for the full and compat modes; shift mode is listed where it failed.
      - not routed
      - 10,278 (synthesis)
      - place_trial_1.rst
+   * - cts_trial
+     - 3f66098
+     - designed clk_core tree on the first placement
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - cts_trial.rst
+   * - route_trial_1
+     - 3f66098
+     - global routing (failed)
+     - -115.4 (full, flow repair)
+     - -115.9 (full, flow repair)
+     - 15.0
+     - 168,229
+     - not routed
+     - not recorded
+     - route_trial_1.rst
+   * - place_trial_2
+     - a13680b
+     - placement
+     - -133.0 / -13.0
+     - -0.34 (full)
+     - not timed
+     - 144,481 (diagnostic)
+     - not routed
+     - 11,021 (synthesis)
+     - none (figures in route_trial_2.rst and this table)
+   * - r2
+     - 3d64369
+     - detailed routing, iteration 4 (stopped)
+     - -101.0 (full, flow repair)
+     - -109.6 (full, flow repair)
+     - 15.0
+     - 47,695
+     - 4,789 router markers, not finished
+     - not recorded
+     - route_trial_2.rst
+
+Runs in this table that carry no per-mode figures were timed only by the
+flow's repair, on placement or global-route parasitics in the full mode with
+scan enable free. No run has reached extraction or sign-off yet.
