@@ -59,15 +59,15 @@ given for the full and compat modes; shift mode is listed where it failed.
      - none (figures in route_trial_2.rst and this table)
    * - r2
      - 3d64369
-     - detailed routing, iteration 4 (stopped)
-     - -101.0 (full, flow repair)
-     - -109.6 (full, flow repair)
-     - 15.0
-     - 47,695
-     - 4,789 router markers, not finished
+     - routed, GDS (flow only, no sign-off)
+     - -128.5 / +62.3 (flow extraction)
+     - -2.61 / 0 (flow extraction)
+     - -85.9 (shift, FF)
+     - 47,695 (global), 0 after detailed routing
+     - 0 router markers
      - not recorded
      - route_trial_2.rst
 
 Runs in this table that carry no per-mode figures were timed only by the
 flow's repair, on placement or global-route parasitics in the full mode with
-scan enable free. No run has reached extraction or sign-off yet.
+scan enable free. Run r2 was timed by the flow's own extraction; no run has reached sign-off yet.

@@ -5,15 +5,15 @@ The first routing trial left 168,229 tracks of global routing overflow, most
 of it over bank column E. This trial changed the floorplan and power grid
 until the diagnostic global route of the placed design was about a third of
 that, and then started the first full pass of the flow (run ``r2``) on the
-RTL at commit 3d64369. The pass reached detailed routing, which was still
-running when the session's runs were stopped, so no routed figure, GDS or
-sign-off report comes from it.
+RTL at commit 3d64369. The pass routed the block with no router marker and
+no antenna violation and wrote a GDS, but its full mode misses setup at SS
+and hold at FF, and no whole sign-off run has been made on it.
 
 .. image:: route_trial_2.png
    :width: 240
 
-The picture is the placement of run ``r2`` (banks in two spread columns west
-of the centre, relays and the schedule pair in the east column).
+The picture is the routed layout of run ``r2`` (banks in two spread columns
+west of the centre, relays and the schedule pair in the east column).
 
 Cause
 -----
@@ -97,9 +97,21 @@ and handed it to detailed routing::
   Total  9390640   4644803  49.46%     47695
 
 Detailed routing went from 90,892 violations after its first iteration to
-4,789 after its fourth, about four minutes of wall time each.
+none, in 13 min 24 s of wall time on 8 threads (``5_route_markers.rpt``:
+``router markers: 0``; antenna check: 0 net and 0 pin violations). Fill,
+the final report and the GDS merge followed.
 
-Not run or not finished: detailed routing to the end, antenna repair, fill,
-the final report, extraction, the GDS, the hand-off views, IR drop on the
-routed grid, the scan shift on the routed netlist and the whole sign-off.
-The trial IR and trial clock tree were not repeated on this floorplan.
+The flow's final timing on its own extraction (``6_timing.rpt``, ps)::
+
+  mode    corner  setup WNS  setup TNS  hold WNS  hold TNS
+  full    slow     -128.5     -2610.4     38.8        0.0
+  full    fast       79.7         0.0    -12.9    -1178.4
+  compat  slow       62.3         0.0     38.8        0.0
+  compat  fast      224.6         0.0    -12.9    -1180.0
+  shift   slow      337.8         0.0    -37.5    -1787.0
+  shift   fast      376.7         0.0    -85.9   -12788.3
+
+Not run: the whole sign-off (DRC, LVS, extraction and timing by the sign-off
+command), the hand-off views, IR drop on the routed grid, the clock insertion
+and skew measurement on the routed layout, the scan shift on the routed
+netlist, and an ECO stage for the setup and hold misses above.
