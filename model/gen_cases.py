@@ -41,6 +41,7 @@ OP_WAIT_CORE_REL = 0x15
 OP_SOURCE_NEXT = 0x16
 OP_QUIET_PROBE = 0x17
 OP_FIRST_READ = 0x18
+OP_RING_PULSE = 0x19
 
 FLAG_START = 1
 FLAG_POLL = 2
@@ -87,16 +88,21 @@ class Case:
         self.pending_capacity = None
         self.peer_credits = 4
         self.command_register = 0
+        self.ring_toggles = 0
 
     def op(self, code, a=0, b=0, c=0, d=0):
         self.ops.append((code, a, b, c, d))
         # the ring's CMD register keeps the last write that it took
-        if code in (OP_POWER_ON, OP_RING_RESET, OP_RING_RESET_CMD):
+        # and its request toggle flips with every command that it sends
+        if code in (OP_POWER_ON, OP_RING_RESET, OP_RING_RESET_CMD, OP_RING_PULSE):
             self.command_register = 0
+            self.ring_toggles = 0
         elif code == OP_RING_WRITE and a & 0xFFFF == REG_CMD:
             self.command_register = b
+            self.ring_toggles += 1
         elif code == OP_CORE_RESET_CMD:
             self.command_register = d
+            self.ring_toggles += 1
 
     def core_cycles(self, ring_cycles):
         return int(ring_cycles * RING_NS / PERIOD_NS[self.clock]) + 1
@@ -180,7 +186,7 @@ class Case:
     def run(self, start, stop, *, beats=None, stalls=(), busy=(), delays=None, pauses=None,
             faults=None, extra=None, reset=None, reset_length=4, reset_command=None,
             reset_delay_ps=1000, mid=None, figure=None, armed=None, idle_pulse=False,
-            sync_delay=0, next_source=None, started=False, settle=True):
+            sync_delay=0, next_source=None, started=False, settle=True, stop_at=None):
         phase = self.phase
         self.phase += 1
         model = self.model
@@ -199,9 +205,14 @@ class Case:
             raise ModelError("frame run after a start that did not arm")
         for action in armed or ():
             action(self)
-        if not self.command(CMD_STOP, frame=stop):
-            raise ModelError("stop refused")
-        self.expect_state(ARMED)
+        # with stop_at, the pulse follows the start as soon as busy clears, and the
+        # stop is sent in the frame
+        if stop_at is None:
+            if not self.command(CMD_STOP, frame=stop):
+                raise ModelError("stop refused")
+            self.expect_state(ARMED)
+        else:
+            mid = [self.mid_command(stop_at, CMD_STOP, frame=stop, expect_refused=False)] + list(mid or ())
         if sync_delay:
             self.op(OP_WAIT_CORE_REL, sync_delay)
         self.op(OP_FRAME_SYNC, phase)
@@ -794,6 +805,37 @@ def run_relay():
         if case.model.code != 6 or case.model.index != min(read_at, 4 + 2 + padding):
             raise ModelError("mistimed relay case ended with code %d" % case.model.code)
         fail_and_recover(case)
+
+    # a frame of 200 entries: the flit written in entry 198 with padding 0 is due
+    # in entry 0 of the next frame, where the slot time is 200 and not 0
+    case.label()
+    short_frame = [Entry() for _ in range(200)]
+    short_frame[198] = Entry(rw0=RelayWrite(0, 2, 0))
+    short_frame[199].end = True
+    load_changes(case, 0, short_frame)
+    case.run(60, 61)
+    short_frame[0] = Entry(rr0=RelayRead(0, 1))
+    case.write_entry(0, 0, short_frame[0])
+    result = case.run(61, 64)
+    forwarded = [cycle for cycle, link, side, tag in result.tx if link == 1]
+    if case.model.code or len(forwarded) != 3:
+        raise ModelError("frame crossing relay case ended with code %d" % case.model.code)
+    case.expect_status()
+
+    # a flit written in slot 10 and read 258 slots later would pass an 8-bit
+    # compare, so the frame stops in slot 12 where it is due
+    case.label()
+    case.core_reset()
+    short_frame[0] = Entry()
+    short_frame[198] = Entry()
+    short_frame[10] = Entry(rw1=RelayWrite(1, 0, 0))
+    short_frame[68] = Entry(rr1=RelayRead(1, 3))
+    load_changes(case, 0, short_frame)
+    case.run(70, 73)
+    if case.model.code != 6 or case.model.index != 12:
+        raise ModelError("relay wait of 258 slots ended with code %d at entry %d" % (
+            case.model.code, case.model.index))
+    fail_and_recover(case)
     case.finish()
     return case
 
@@ -925,6 +967,14 @@ def run_stalls():
             case.write_entry(0, index, dense[index])
 
     case.load(1, dense)
+
+    # a beat in every entry absorbs four stall cycles in one window or spread
+    for frame, busy in ((50, set(range(40, 44))), (60, {40, 41, 90, 91})):
+        case.label()
+        case.run(frame, frame + 10, busy=busy)
+        if case.model.code:
+            raise ModelError("stall budget with a beat in every entry stopped with code %d" % case.model.code)
+        case.expect_status()
 
     # each frame stop in each schedule buffer
     for buffer in (0, 1):
@@ -1111,10 +1161,18 @@ def run_core_reset():
         c.command(CMD_START, frame=frame, flags=FLAG_START)
         c.expect_status()
 
+    # the fabric-in FIFO holds beats at the reset, and the next frame run reads
+    # back only beats of its own stream
     case.label()
     step = case.mid_command(30, CMD_WRITE_ENTRY, buffer=1, index=5, entry=schedule[5], expect_refused=False)
     reset_at = 30 + case.core_cycles(RING_PER_COMMAND + 4 * RING_PER_STAGING) + 20
-    case.run(0, 60, mid=[step], reset=reset_at, reset_length=6, next_source=1, settle=False)
+    held = []
+
+    def count_held(c, spec, deadlines):
+        spec.events.append((reset_at - 1, lambda model, cycle: held.append(len(model.fin_fifo))))
+    case.run(0, 60, mid=[step, count_held], reset=reset_at, reset_length=6, next_source=1, settle=False)
+    if not held or held[0] < 4:
+        raise ModelError("core reset case with %s beats held" % held)
     first_command(case, 20)
     case.run(20, 24, started=True)
     case.expect_status()
@@ -1152,6 +1210,26 @@ def run_core_reset():
     case.model.command(CMD_SWAP, frame=case.model.frame)
     case.expect(REG_SCHED_DATA, 0xFFFFFFFF, [staged])
     case.run(90, 93)
+    case.expect_status()
+
+    # a core reset of three cycles after three commands, the last a start that a
+    # repeat would arm again. The ring's toggle is made odd too, so that a core
+    # reset that cleared only the core half would also repeat the start.
+    case.label()
+    if case.ring_toggles % 2:
+        case.write_entry(1, 0, schedule[0])
+    case.core_reset()
+    case.write_entry(1, 0, schedule[0])
+    case.write_entry(1, 1, schedule[1])
+    case.command(CMD_START, frame=110, flags=FLAG_START)
+    if case.ring_toggles % 2 == 0:
+        raise ModelError("short core reset case after an even number of commands")
+    case.expect_state(ARMED)
+    case.core_reset(length=3)
+    case.expect_status()
+    case.op(OP_WAIT_RING, 20)
+    case.expect_status()
+    case.run(110, 112)
     case.expect_status()
     case.finish()
     return case
@@ -1237,6 +1315,29 @@ def run_ring_reset():
     case.command(CMD_SWAP, frame=case.model.frame)
     case.run(frames, frames + 3)
     case.expect_status()
+
+    # a ring reset of 3 ns between two ring edges after three commands, the last a
+    # swap that a repeat would count and undo, with the ring's toggle odd as well
+    case.label()
+    if case.ring_toggles % 2:
+        case.write_entry(1, 0, schedule[0])
+    case.core_reset()
+    case.write_entry(1, 0, schedule[0])
+    case.command(CMD_SWAP, frame=case.model.frame)
+    case.command(CMD_SWAP, frame=case.model.frame)
+    if case.ring_toggles % 2 == 0:
+        raise ModelError("short ring reset case after an even number of commands")
+    case.expect_status()
+    case.op(OP_RING_PULSE, 3000)
+    case.model.reset_ring()
+    case.expect(REG_CONFIG, 0xFFF, [0])
+    case.op(OP_RING_WRITE, REG_CONFIG, config, 0)
+    case.model.write_config(10, 3)
+    case.expect_status()
+    case.op(OP_WAIT_RING, 20)
+    case.expect_status()
+    case.run(frames + 10, frames + 13)
+    case.expect_status()
     case.finish()
     return case
 
@@ -1303,6 +1404,24 @@ def run_receive():
     if case.model.code != 13:
         raise ModelError("receive without reference ended with code %d" % case.model.code)
     fail_and_recover(case)
+
+    # the same pulse after a start that arrived long before it and after one that
+    # arrived a few ring cycles before it gives the same first transmit edge
+    synced = [Entry(tx0=Local(6, 0, 0), tx1=Local(7, 0, 1)), Entry(fin=Fabric(6, 7, 0)), Entry(),
+              Entry(end=True)]
+    case.load(1, synced)
+    use_buffer(case, 1)
+    first = []
+    case.label()
+    result = case.run(40, 43, sync_delay=2000)
+    first.append(min(cycle for cycle, *_ in result.tx))
+    case.expect_status()
+    case.label()
+    result = case.run(50, 130, stop_at=10)
+    first.append(min(cycle for cycle, *_ in result.tx))
+    case.expect_status()
+    if first != [7, 7]:
+        raise ModelError("first transmit in cycles %s" % first)
     case.finish()
     return case
 

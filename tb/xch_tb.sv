@@ -29,6 +29,7 @@ module xch_tb;
   localparam int OP_SOURCE_NEXT = 'h16;
   localparam int OP_QUIET_PROBE = 'h17;
   localparam int OP_FIRST_READ = 'h18;
+  localparam int OP_RING_PULSE = 'h19;
 
   localparam int NOW = 'hff_ffff;
   localparam logic [7:0] REG_CMD = 8'h04;
@@ -728,6 +729,7 @@ module xch_tb;
           if (!value[4])
             fail($sformatf("STATUS0 reads %08h in the first ring cycle after core_rst_n rose, busy low", value));
         end
+        OP_RING_PULSE: u_ring.pulse_reset_ps(a);
         OP_RING_FORWARD: u_ring.forward(a, b, c, d);
         OP_CASE: $display("case %0d at %0t", a, $realtime);
         default: fail($sformatf("unknown script operation %02h at line %0d", code, op_index - 1));

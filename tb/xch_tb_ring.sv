@@ -183,6 +183,17 @@ module xch_tb_ring (
     @(drive_point);
   endtask
 
+  // a pulse shorter than a ring cycle, placed between two edges so that only an
+  // asynchronous assertion sees it
+  task automatic pulse_reset_ps(input int length_ps);
+    @(drive_point);
+    #(PERIOD * 0.1);
+    ring_rst_n = 1'b0;
+    #(length_ps / 1000.0);
+    ring_rst_n = 1'b1;
+    @(drive_point);
+  endtask
+
   // waits for the edge that takes the last queued word, then the given delay
   task automatic wait_capture(input int delay_ps);
     wait_sent();
