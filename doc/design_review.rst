@@ -90,35 +90,35 @@ design.
      - Start commands reach the engines over the asynchronous ring at different times, and the engines' frames begin on different slots.
      - serious
      - The ``frame_sync`` input. A start only arms, and the frame begins at the next ``frame_sync`` pulse.
-     - ``receive``, with two engines' starts sent at different times
-     - open
+     - ``receive`` cases 11 and 12, one pulse after a start sent long before it and after one sent a few ring cycles before it, and case 1, a pulse before the start
+     - closed
    * - DR-13
      - A release slot formed from the entry index is wrong across the end of a frame shorter than 256 entries.
      - serious
      - An 8-bit slot time that does not restart at the frame end.
-     - ``relay``
-     - open
+     - ``relay`` case 7, a flit written in entry 198 of a 200-entry frame and read in entry 0 of the next, and case 8, a flit due 258 slots before its read (code 6)
+     - closed
    * - DR-14
      - After a core reset alone, fabric-in beats left over from the abandoned frame are written as the next frame's data.
      - serious
      - The fabric endpoints reset with ``core_rst_n``, streams restart at a frame's first beat, and each entry's ``fin_last`` must match the beat's tlast (code 10).
-     - ``core_reset``
-     - open
+     - ``core_reset`` case 1, a core reset with four or more beats in the fabric-in FIFO and the next frame's fabric-out data checked
+     - closed
    * - DR-15
      - A rate change accepted while a port can still transfer loses or duplicates a beat or a flit.
      - serious
      - The rate command is taken only when stopped and not armed, with nothing in flight, the fabric-out FIFO empty and every credit back. ``fab_in_tready`` is high only while armed or running.
-     - ``rate``, rate-switch simulation
-     - open
+     - ``rate`` cases 1 to 5, a rate command refused while armed, running, with a credit owed or a fabric-out beat waiting, and taken when drained
+     - closed
    * - DR-16
      - A reset of one domain alone makes the other domain repeat a command or take the reset as data.
      - serious
      - Each reset reaches the other domain only through a synchronizer, and a domain holds its half of each handshake cleared until the other has seen the reset end.
-     - ``core_reset``, ``ring_reset``
-     - open
+     - ``core_reset`` case 7 and ``ring_reset`` case 2, a reset of 3 ns after an odd number of commands
+     - closed
    * - DR-17
      - A four-beat fabric-out FIFO cannot keep one beat per slot, because six beats are in flight from issue until the freed place is seen, and cannot take four stall cycles either.
      - serious
      - Ten places for fabric-out and six for fabric-in.
-     - ``workload``, ``stalls``
-     - open
+     - ``workload``, a fabric-out beat in every entry, and ``stalls`` cases 2 and 3, four stall cycles absorbed, and cases 5 and 8, the fifth stopped with code 11
+     - closed
