@@ -83,22 +83,61 @@ $(eval $(call route_inputs,6_final,$(ROUTE_RESULTS)/5_route.odb $(ROUTE_RESULTS)
 $(ROUTE_RESULTS)/6_final.odb: $(ROUTE_STAMPS)/6_final.sum
 	$(ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# setup and hold in every mode at both corners, one session each
-$(ROUTE_REPORTS)/6_timing.rpt: $(ROUTE_RESULTS)/6_final.odb $(ROUTE_CONSTRAINTS) $(PNR_FLOW)/final_timing.tcl
-	$(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS), \
-		$(ROUTE_ORFS) run RUN_SCRIPT=$(PNR_FLOW)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$(mode)_$(corner) \
-		CORNERS=$(corner) TIMING_MODE=$(mode) TIMING_SDC=$(dir $(PNR_SDC))xch_$(mode).sdc > /dev/null &&)) true
-	for log in $(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(ROUTE_LOGS)/6_timing_$(mode)_$(corner).log)); do \
-		awk '/^mode / { print } /^(worst slack|tns) (max|min) / { print "  " $$0 }' $$log; \
-	done > $@.new
-	test $$(grep -c '^  ' $@.new) -eq $$((4 * $(words $(ROUTE_MODES)) * $(words $(ROUTE_CORNERS))))
-	mv $@.new $@
-	cat $@
+# setup and hold in every mode at both corners, one session each, on a
+# variant's final database ($(1): results, $(2): logs, $(3): report, $(4): variant)
+define route_timing
+$(3): $(1)/6_final.odb $$(ROUTE_CONSTRAINTS) $$(PNR_FLOW)/final_timing.tcl
+	$$(foreach mode,$$(ROUTE_MODES),$$(foreach corner,$$(ROUTE_CORNERS), \
+		$$(ROUTE_ORFS) FLOW_VARIANT=$(4) run RUN_SCRIPT=$$(PNR_FLOW)/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$$(mode)_$$(corner) \
+		CORNERS=$$(corner) TIMING_MODE=$$(mode) TIMING_SDC=$$(dir $$(PNR_SDC))xch_$$(mode).sdc > /dev/null &&)) true
+	for log in $$(foreach mode,$$(ROUTE_MODES),$$(foreach corner,$$(ROUTE_CORNERS),$(2)/6_timing_$$(mode)_$$(corner).log)); do \
+		awk '/^mode / { print } /^(worst slack|tns) (max|min) / { print "  " $$$$0 }' $$$$log; \
+	done > $$@.new
+	test $$$$(grep -c '^  ' $$@.new) -eq $$$$((4 * $$(words $$(ROUTE_MODES)) * $$(words $$(ROUTE_CORNERS))))
+	mv $$@.new $$@
+	cat $$@
+endef
+$(eval $(call route_timing,$(ROUTE_RESULTS),$(ROUTE_LOGS),$(ROUTE_REPORTS)/6_timing.rpt,base))
 
-# GDS, streamed with the platform's layer map and the cells as instances
-$(eval $(call route_inputs,6_final_gds,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_COMMON)))
-$(ROUTE_RESULTS)/6_final.gds: $(ROUTE_STAMPS)/6_final_gds.sum
-	$(ROUTE_ORFS) do-gds
+# Timing ECO on the routed database, in every sign-off mode at both corners
+# (tools/pnr/eco.tcl), as the fill stage of the variant eco. The flow then
+# writes that variant's final database, netlist, parasitics, report and GDS.
+ECO_RESULTS = $(abspath $(ROUTE_DIR))/results/asap7/xch/eco
+ECO_LOGS = $(abspath $(ROUTE_DIR))/logs/asap7/xch/eco
+ECO_REPORTS = $(abspath $(ROUTE_DIR))/reports/asap7/xch/eco
+ECO_MODES = full compat shift
+ECO_HOLD_MARGIN ?= 5
+ECO_ROUNDS ?= 3
+
+$(eval $(call route_inputs,6_eco,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_CONSTRAINTS) $(PNR_ROOT)/tools/pnr/eco.tcl $(ROUTE_COMMON)))
+$(ECO_RESULTS)/6_1_fill.odb: $(ROUTE_STAMPS)/6_eco.sum
+	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/tools/pnr/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		XCH_ECO_START=$(ROUTE_RESULTS)/6_final.odb XCH_ECO_SDC_DIR=$(dir $(PNR_SDC)) XCH_ECO_MODES="$(ECO_MODES)" \
+		XCH_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) XCH_ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null
+	awk '/^eco / { print } /^(worst slack|tns) (max|min) / { print "  " $$0 }' $(ECO_LOGS)/6_0_eco.log \
+		| tee $(ECO_REPORTS)/6_0_eco.rpt
+	test -f $@
+
+$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_1_fill.odb ;
+
+$(eval $(call route_inputs,6_eco_final,$(ECO_RESULTS)/6_1_fill.odb $(PNR_FLOW)/final_rc.tcl $(ROUTE_COMMON)))
+$(ECO_RESULTS)/6_final.odb: $(ROUTE_STAMPS)/6_eco_final.sum
+	$(ROUTE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+
+$(eval $(call route_timing,$(ECO_RESULTS),$(ECO_LOGS),$(ECO_REPORTS)/6_timing.rpt,eco))
+
+$(eval $(call route_inputs,6_eco_gds,$(ECO_RESULTS)/6_final.odb $(ROUTE_COMMON)))
+$(ECO_RESULTS)/6_final.gds: $(ROUTE_STAMPS)/6_eco_gds.sum
+	$(ROUTE_ORFS) FLOW_VARIANT=eco do-gds
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
+
+# the block as handed off: the variant eco
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_REPORTS = $(ECO_REPORTS)
 
 $(ROUTE_RESULTS)/3_place.sdc: $(ROUTE_RESULTS)/3_place.odb ;
 $(ROUTE_RESULTS)/4_cts.sdc: $(ROUTE_RESULTS)/4_cts.odb ;
@@ -106,9 +145,11 @@ $(ROUTE_RESULTS)/5_1_grt.sdc: $(ROUTE_RESULTS)/5_1_grt.odb ;
 $(ROUTE_RESULTS)/5_route.sdc: $(ROUTE_RESULTS)/5_route.odb ;
 $(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v $(ROUTE_RESULTS)/6_final.spef: $(ROUTE_RESULTS)/6_final.odb ;
 
-.PHONY: cts route gds
+.PHONY: cts route eco gds
 cts: $(ROUTE_RESULTS)/4_cts.odb
 
 route: $(ROUTE_RESULTS)/6_final.def $(ROUTE_RESULTS)/6_final.v $(ROUTE_REPORTS)/6_timing.rpt
 
-gds: route $(ROUTE_RESULTS)/6_final.gds
+eco: route $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_REPORTS)/6_timing.rpt
+
+gds: eco $(ECO_RESULTS)/6_final.gds

@@ -1,0 +1,61 @@
+# laypnr: timing ECO on the routed block, in every sign-off mode at once.
+#
+# The routed database of the base variant is timed in the three sign-off modes
+# (full, compat, shift), each at the slow and the fast corner, on its own
+# extraction. laypnr's routed repair then mends setup and hold in all six
+# scenes together, routes the changed nets and extracts again, round by round,
+# and keeps only rounds that gain. Fillers come out first and go back in at
+# the end. The result is the fill stage of the eco variant, from which the
+# flow writes the final report, the netlist, the parasitics and the GDS.
+#
+# Environment (from tools/route.mk): XCH_ECO_START (routed .odb), XCH_ECO_SDC_DIR
+# (the sign-off constraints), XCH_ECO_MODES, XCH_ECO_HOLD_MARGIN (ps),
+# XCH_ECO_ROUNDS, and the flow's CORNERS, *_LIB_FILES, RCX_RULES, FILL_CELLS,
+# RESULTS_DIR.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(XCH_ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_extraction_rules_file $::env(RCX_RULES)
+
+# Modes and scenes. Each mode's scenes exist before its constraints are read,
+# so that the port budgets find the clock arrivals of that mode's tree.
+set ::clock_tree_built 1
+set scenes {}
+foreach mode $::env(XCH_ECO_MODES) {
+    set_mode $mode
+    foreach corner $::env(CORNERS) {
+        set libs $::env([string toupper $corner]_LIB_FILES)
+        define_scene ${mode}_$corner -mode $mode -liberty $libs
+        lappend scenes ${mode}_$corner
+    }
+    read_sdc -mode $mode [file join $::env(XCH_ECO_SDC_DIR) xch_$mode.sdc]
+}
+set_signoff_aim
+
+proc eco_report {label} {
+    extract_parasitics -for_timing
+    foreach scene $::scenes {
+        set_scene $scene
+        puts "eco $label scene $scene"
+        report_worst_slack -max -digits 1
+        report_worst_slack -min -digits 1
+        report_tns -max -digits 1
+        report_tns -min -digits 1
+    }
+}
+
+eco_report before
+remove_fillers
+
+repair_routed_timing -rounds $::env(XCH_ECO_ROUNDS) -more_rounds \
+    -hold_margin $::env(XCH_ECO_HOLD_MARGIN) \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+eco_report after
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
