@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/xch.toml
 PNR_SDC := $(abspath constraints/xch_flow.sdc)
@@ -27,3 +28,41 @@ check-floorplan: place
 
 cases:
 	python3 model/gen_cases.py --check
+
+# The whole sign-off: the block from synthesis to GDS through the timing ECO,
+# the project's own checks of the targets that the sign-off command does not
+# measure, then every check of the sign-off command. Each own check runs
+# whatever the others give; the target fails if any of them or the sign-off
+# run fails. Reports are in $(BUILD)/own-checks and $(BUILD)/signoff/xch.
+OWN_CHECKS = own-floorplan own-slvt own-clock own-scan
+
+.PHONY: signoff own-checks $(OWN_CHECKS)
+
+own-floorplan: gds
+	@mkdir -p $(BUILD)/own-checks
+	python3 scripts/check_floorplan.py $(FINAL_RESULTS)/6_final.def flow/config.mk $(BUILD)/pnr/xch_scan_chains.txt \
+		--floorplan $(PNR_RESULTS)/2_floorplan.def 2>&1 | tee $(BUILD)/own-checks/floorplan.txt; exit $${PIPESTATUS[0]}
+
+own-slvt: gds
+	@mkdir -p $(BUILD)/own-checks
+	python3 scripts/slvt_share.py $(FINAL_RESULTS)/6_final.def 2>&1 | tee $(BUILD)/own-checks/slvt_share.txt; exit $${PIPESTATUS[0]}
+
+own-clock: gds
+	@mkdir -p $(BUILD)/own-checks
+	$(MAKE) --no-print-directory clock-insertion-final 2>&1 | tee $(BUILD)/own-checks/clock_insertion.txt; exit $${PIPESTATUS[0]}
+
+own-scan: gds
+	@mkdir -p $(BUILD)/own-checks
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_DIR=$(abspath $(BUILD))/scan_shift_final \
+		2>&1 | tee $(BUILD)/own-checks/scan_shift.txt; exit $${PIPESTATUS[0]}
+
+own-checks: gds
+	@failed=""; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
+
+signoff: gds
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	exit $$status

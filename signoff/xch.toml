@@ -16,6 +16,14 @@ sdc = ["constraints/xch_shift.sdc"]
 
 [files]
 synth = "build/synth/xch.v"
+def = "build/route/results/asap7/xch/eco/6_final.def"
+gds = "build/route/results/asap7/xch/eco/6_final.gds"
+
+# The timing ECO on the routed block may only size, buffer and swap like pins:
+# its result is held against the routed design before it.
+[frozen]
+start = "build/route/results/asap7/xch/base/6_final.def"
+keep = ["logic", "pins", "outline"]
 
 # SRAM macros with the project's behavioural models
 [[macro]]
@@ -35,3 +43,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties the scan outputs low"
+
+# faults of this project
+[[fault]]
+patch = "tests/faults/late_relay_head_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/core_uncertainty_cut.patch"
+fails = "sdc"
