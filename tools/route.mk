@@ -117,7 +117,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ROUTE_STAMPS)/6_eco.sum
 	$(ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/tools/pnr/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		XCH_ECO_START=$(ROUTE_RESULTS)/6_final.odb XCH_ECO_SDC_DIR=$(dir $(PNR_SDC)) XCH_ECO_MODES="$(ECO_MODES)" \
 		XCH_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) XCH_ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null
-	awk '/^eco / { print } /^(worst slack|tns) (max|min) / { print "  " $$0 }' $(ECO_LOGS)/6_0_eco.log \
+	grep '^eco ' $(ECO_LOGS)/6_0_eco.log \
 		| tee $(ECO_REPORTS)/6_0_eco.rpt
 	test -f $@
 
@@ -136,7 +136,9 @@ $(ECO_RESULTS)/6_final.gds: $(ROUTE_STAMPS)/6_eco_gds.sum
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
 
 # the block as handed off: the variant eco
+FINAL_VARIANT = eco
 FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_LOGS = $(ECO_LOGS)
 FINAL_REPORTS = $(ECO_REPORTS)
 
 $(ROUTE_RESULTS)/3_place.sdc: $(ROUTE_RESULTS)/3_place.odb ;

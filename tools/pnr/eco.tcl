@@ -32,17 +32,25 @@ foreach mode $::env(XCH_ECO_MODES) {
     }
     read_sdc -mode $mode [file join $::env(XCH_ECO_SDC_DIR) xch_$mode.sdc]
 }
-set_signoff_aim
+
+# The worst setup and hold slack of each scene, from the end report of every
+# path group; a scene with no path read is an error.
+proc eco_worst {scene delay} {
+    with_output_to_variable text { report_checks -path_delay $delay -scenes $scene -format end -group_path_count 1 -digits 1 }
+    set worst ""
+    foreach line [split $text "\n"] {
+        if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+    }
+    if {$worst eq ""} { error "eco: no $delay path read in scene $scene" }
+    return $worst
+}
 
 proc eco_report {label} {
     extract_parasitics -for_timing
     foreach scene $::scenes {
-        set_scene $scene
-        puts "eco $label scene $scene"
-        report_worst_slack -max -digits 1
-        report_worst_slack -min -digits 1
-        report_tns -max -digits 1
-        report_tns -min -digits 1
+        puts "eco $label scene $scene setup [eco_worst $scene max] hold [eco_worst $scene min]"
     }
 }
 
