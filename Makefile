@@ -40,7 +40,7 @@ OWN_CHECKS = own-floorplan own-slvt own-clock own-scan
 
 own-floorplan: gds
 	@mkdir -p $(BUILD)/own-checks
-	python3 scripts/check_floorplan.py $(FINAL_RESULTS)/6_final.def flow/config.mk $(BUILD)/pnr/xch_scan_chains.txt \
+	python3 scripts/check_floorplan.py $(FINAL_RESULTS)/6_final.def flow/config.mk $(PNR_RESULTS)/scan_chains.txt \
 		--floorplan $(PNR_RESULTS)/2_floorplan.def 2>&1 | tee $(BUILD)/own-checks/floorplan.txt; exit $${PIPESTATUS[0]}
 
 own-slvt: gds
@@ -53,7 +53,7 @@ own-clock: gds
 
 own-scan: gds
 	@mkdir -p $(BUILD)/own-checks
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_DIR=$(abspath $(BUILD))/scan_shift_final \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v SCAN_CHAINS=$(PNR_RESULTS)/scan_chains.txt SCAN_DIR=$(abspath $(BUILD))/scan_shift_final \
 		2>&1 | tee $(BUILD)/own-checks/scan_shift.txt; exit $${PIPESTATUS[0]}
 
 own-checks: gds

@@ -260,7 +260,8 @@ def check_chains(design, path, settings):
     stitched = [instance for c in chains for _, kind, instance in chains[c] if kind == "flop"]
     if len(stitched) != len(set(stitched)) or set(stitched) != scan_flops:
         miss(f"{len(scan_flops)} scan flops in the layout, {len(set(stitched))} in the chains")
-    # connectivity through the buffers that repair may have added
+    # connectivity through the buffers and inverters that repair may have added
+    # (repair buffers with inverter pairs; the shift simulation checks polarity)
     net_of, loads = {}, defaultdict(list)
     for net, terms in design["nets"].items():
         for inst, pin in terms:
@@ -278,7 +279,7 @@ def check_chains(design, path, settings):
                 if (inst, pin) == target:
                     return True
                 master = components.get(inst, ("",))[0]
-                if pin == "A" and re.match(r"^(BUF|HB)", master) and (inst, "Y") in net_of:
+                if pin == "A" and re.match(r"^(BUF|HB|INV|CKINV)", master) and (inst, "Y") in net_of:
                     todo.append(net_of[(inst, "Y")])
         return False
 

@@ -285,7 +285,7 @@ def check_structure(netlist, chains):
                     miss(f"chain {chain} position {position}: {name} is a {master}, not a scan flop")
                 into, out = "SI", "QN"
                 driver, passed = trace_back(netlist, pins.get("SE", ""))
-                if driver != ("PORT", "scan_en") or passed:
+                if driver != ("PORT", "scan_en") or passed % 2:
                     miss(f"chain {chain} position {position}: SE of {name} does not come from scan_en")
             else:
                 if not LOCKUP.match(base):
