@@ -50,3 +50,18 @@ clock-image: $(CTS_RESULTS)/4_clock.odb
 	QT_QPA_PLATFORM=offscreen $(CTS_ORFS) run OPENROAD_EXE=$(shell command -v openroad) OR_ARGS=-gui \
 		RUN_SCRIPT=$(CTS_ROOT)/flow/cts_image.tcl RUN_LOG_NAME_STEM=4_clock_image \
 		CTS_IMAGE=$(CTS_ROOT)/runs/cts_trial.png
+
+# the same measurement on the final routed block, with its extraction for
+# every corner
+.PHONY: clock-insertion-final
+clock-insertion-final: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef
+	@mkdir -p $(FINAL_REPORTS)
+	python3 $(CTS_ROOT)/scripts/clock_insertion.py --tool $(CTS_EXE) --db $(FINAL_RESULTS)/6_final.odb --threads $(CTS_THREADS) \
+		--sdc full=$(CTS_ROOT)/constraints/xch_full.sdc --sdc compat=$(CTS_ROOT)/constraints/xch_compat.sdc \
+		--libs "slow=$(call cts_print,SLOW_LIB_FILES)" \
+		--libs "typ=$(call cts_print,TC_NLDM_LIB_FILES) $(call cts_print,ADDITIONAL_LIBS)" \
+		--libs "fast=$(call cts_print,FAST_LIB_FILES)" \
+		$(foreach corner,slow typ fast,--spef $(corner)=$(FINAL_RESULTS)/6_final.spef) \
+		--rc $(call cts_print,PLATFORM_DIR)/setRC.tcl \
+		--insertion-limit $(CTS_INSERTION_LIMIT) --skew-limit $(CTS_SKEW_LIMIT) \
+		> $(FINAL_REPORTS)/clock_insertion.txt; status=$$?; cat $(FINAL_REPORTS)/clock_insertion.txt; exit $$status
