@@ -1,6 +1,11 @@
 include = "signoff/xch.limits.toml"
 design = "design.json"
 
+# the routed block before and after its timing ECO
+[vars]
+routed = "build/route/results/asap7/xch/base"
+final = "build/route/results/asap7/xch/eco"
+
 # modes
 [[mode]]
 name = "full"
@@ -16,13 +21,13 @@ sdc = ["constraints/xch_shift.sdc"]
 
 [files]
 synth = "build/synth/xch.v"
-def = "build/route/results/asap7/xch/eco/6_final.def"
-gds = "build/route/results/asap7/xch/eco/6_final.gds"
+def = "$final/6_final.def"
+gds = "$final/6_final.gds"
 
 # The timing ECO on the routed block may only size, buffer and swap like pins:
 # its result is held against the routed design before it.
 [frozen]
-start = "build/route/results/asap7/xch/base/6_final.def"
+start = "$routed/6_final.def"
 keep = ["logic", "pins", "outline"]
 
 # SRAM macros with the project's behavioural models
