@@ -57,6 +57,27 @@ proc eco_report {label} {
 eco_report before
 remove_fillers
 
+# The port regions held each port register beside its pin through placement
+# and the clock tree. Repair buffers and resized cells have since been placed
+# without them, so the routed block drops these groups (the clock mux fence
+# stays): a layout then holds no region that its cells break.
+set dropped 0
+foreach group [[ord::get_db_block] getGroups] {
+    if {![string match port_* [$group getName]]} {
+        continue
+    }
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+        incr dropped
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+puts "eco: port regions dropped, $dropped cells freed"
+
 repair_routed_timing -rounds $::env(XCH_ECO_ROUNDS) -more_rounds \
     -hold_margin $::env(XCH_ECO_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
