@@ -55,6 +55,23 @@ proc eco_report {label} {
 }
 
 eco_report before
+
+# The designed clock tree names each of its buffers and the net that the
+# buffer drives alike (clock_clk_a_local, clock_leaf_N). A Verilog netlist
+# can't hold a cell and a wire of one name, so such nets take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "eco: $renamed nets named after their driving cells renamed"
+
+# the routed block as the ECO finds it, for sign-off's comparison
+write_def $::env(RESULTS_DIR)/6_0_eco_start.def
 remove_fillers
 
 # The port regions held each port register beside its pin through placement
