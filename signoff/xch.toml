@@ -1,9 +1,8 @@
 include = "signoff/xch.limits.toml"
 design = "design.json"
 
-# the routed block before and after its timing ECO
+# the final layout: the routed block after its timing ECO
 [vars]
-routed = "build/route/results/asap7/xch/base"
 final = "build/route/results/asap7/xch/eco"
 
 # modes
@@ -25,9 +24,10 @@ def = "$final/6_final.def"
 gds = "$final/6_final.gds"
 
 # The timing ECO on the routed block may only size, buffer and swap like pins:
-# its result is held against the routed design before it.
+# its result is held against the routed design that it starts from (written
+# by the ECO once nets have names of their own).
 [frozen]
-start = "$routed/6_final.def"
+start = "$final/6_0_eco_start.def"
 keep = ["logic", "pins", "outline"]
 
 # SRAM macros with the project's behavioural models
