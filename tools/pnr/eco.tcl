@@ -95,6 +95,42 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 puts "eco: port regions dropped, $dropped cells freed"
 
+# Every input port gets a buffer between its pin and the logic. Repair has
+# taken the ones that the flow gave some of them, and the clock mux's scan and
+# ring inputs never had one. The new cells are placed and routed at once, so
+# that the repair below starts from a whole route.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads 0
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        incr loads
+        if {[regexp {^(BUF|HB|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$loads && !$buffered} {
+        lappend unbuffered $net
+    }
+}
+global_route -start_incremental -allow_congestion
+foreach net $unbuffered {
+    set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name port_buffer_$name -net_name port_net_$name
+}
+puts "eco: [llength $unbuffered] input ports buffered: [lmap net $unbuffered {$net getName}]"
+detailed_placement
+global_route -end_incremental
+detailed_route
+
 repair_routed_timing -rounds $::env(XCH_ECO_ROUNDS) -more_rounds \
     -hold_margin $::env(XCH_ECO_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
