@@ -64,5 +64,5 @@ own-checks: gds
 
 signoff: gds
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 || status=1; \
 	exit $$status

@@ -268,6 +268,29 @@ north to south gives a core of about 209 x 417 um, planned as 210 x 420 um.
 These outline figures are planned. They are set from the first synthesis and
 frozen with the RTL.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3d64369 ("Stop the frame when a relay head is due
+and not read"), with ``NUM_BANKS`` at 8. From that commit (run ``r4`` in
+``runs/first_pass.rst``):
+
+=================================  ==============================================
+item                               figure
+=================================  ==============================================
+synthesized cells                  64,112 (22,753 flops, 52 clock gates), 14 SRAMs
+synthesized cell area              11,021.8 um2 (SRAMs 30,836.6 um2)
+die                                214.272 x 423.360 um
+core                               209.952 x 419.040 um (87,978 um2)
+utilization at the floorplan       48.21% (cells and SRAMs over the core)
+utilization as routed              55% (48,715 um2 of cells and SRAMs)
+=================================  ==============================================
+
+The synthesized count is above the specification's estimate of about 52,000
+instances: the kit has no 2:1 mux and no enable flop, so every held register
+takes a mux built from AO cells. Later RTL changes need a reason from a
+report, a review or a failing test, written in the commit.
+
 Floorplan
 ---------
 

@@ -1,0 +1,101 @@
+First full pass with the timing ECO and the whole sign-off
+==========================================================
+
+This record covers three builds of the RTL at commit 3d64369 (the frozen RTL),
+each with 8 threads, and the first whole sign-off runs on them.
+
+.. image:: first_pass.png
+   :width: 240
+
+The picture is the final layout of run ``r4`` after its ECO (banks in two
+spread columns west of the centre, relays and the schedule pair in the east
+column; the routing covers the cells).
+
+Run r3: the flow of run r2 again
+--------------------------------
+
+``make gds`` on a new machine, with the flow of commit 8cae63d, gave run
+``r2``'s figures to the tenth of a picosecond (full SS setup -128.5 ps, TNS
+-2,610.4 ps; hold -12.9 ps full and compat, -85.9 ps shift at FF; 0 router
+markers), so a build repeats at a pinned thread count.
+
+Repair behind the clock tree and after global routing went for one end that
+no sign-off mode has: ``scan_en`` to the SE pin of ``u_ring.sched_data[32]``,
+-106.6 ps at global route (7,250 ends missed there). The flow's constraints
+leave scan_en free so that shift paths get hold repair, and gave it the
+budget of the other core inputs (40% of the 888.9 ps period), which a
+22,000-pin tree can't meet; full and compat hold scan_en at 0 and shift times
+it at 10 ns.
+
+The ECO script (``tools/pnr/eco.tcl``) was tried on run r3's routed database:
+it times the three sign-off modes at SS and FF together on its own extraction
+and repairs with routing, round by round. Its own reading went from -128.5 ps
+setup and -85.9 ps hold to +3.1 ps and +5.2 ps in all six scenes, with no
+router marker and no antenna violation. A sign-off slack run on run r3's
+routed database before the ECO (``--only slack``) read the full SS setup at
+-47.4 ps (26 ends) and the worst shift hold at -75.1 ps: the sign-off timing
+reads setup about 80 ps better than the flow's final report on this layout.
+
+Run r4: the scan_en budget
+--------------------------
+
+Commit 1b30800 gives scan_en the whole cycle from its port in the flow's
+constraints (no exception). With that alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow reading, full mode with scan_en free)
+     - run r3
+     - run r4
+   * - repair behind the tree: WNS / failing ends
+     - -101.0 ps / 6,414
+     - +2.7 ps / 0
+   * - repair after global routing: WNS / failing ends
+     - -106.6 ps / 7,250
+     - -50.1 ps / 19
+   * - global routing overflow (tracks)
+     - 47,695
+     - 42,917
+   * - router markers after detailed routing
+     - 0
+     - 0
+   * - routed full SS setup, sign-off constraints
+     - -128.5 ps
+     - -21.1 ps
+   * - routed hold at FF: full / shift
+     - -12.9 / -85.9 ps
+     - -12.4 / -81.5 ps
+
+The first ECO on run r4 (commit b529059's script) ended at +0.6 ps setup and
++5.4 ps hold in its own reading; the flow's final report read -12.4 ps full
+SS setup and -7.6 ps FF hold on the same layout.
+
+First whole sign-off (run r4, first ECO)
+----------------------------------------
+
+``signoff run signoff/xch.toml -j 4`` was stopped after 68 minutes, with these
+results in hand (the rest had not run):
+
+- passed: lock, design, bench (18 of 18), coverage, size; grid, LVS, macros
+  and corners passed as well but failed on pending rows under which nothing
+  failed.
+- placement: 5,924 cells of the port groups lay outside their placement
+  regions (``DPL-0008``).
+- every netlist check (equiv, rtl, structure, crossings, frozen, power, ir)
+  stopped in Yosys: the designed clock tree names its buffers and their nets
+  alike (``clock_clk_a_local``), which a Verilog netlist can't hold; the
+  same 3,010 nets read as without parasitics.
+- electrical: clk_scan and scan_in[3] met logic with no buffer.
+- slack: every full and compat scene met setup and hold; shift missed hold at
+  every corner: scan_in[3] to the first flop of its chain (-81.4 ps at SS),
+  and functional D paths between the ring and core trees (up to -35.6 ps at
+  FF), which capture nothing while scan_en is high.
+- antenna: the kit has no antenna rules.
+
+Fixes for the second ECO (commits 0014063 to 361bbe0): the ECO renames nets that share their driver's name, writes
+the routed block that it starts from for the frozen check, drops the port
+regions, buffers every input port that meets logic, and puts three delay
+cells on each scan input; the shift constraints cut the hold checks at scan
+flops' D pins between the ring and core trees, and the full and compat
+constraints cut the scan paths at SI. Each has its reason in the file.
