@@ -57,3 +57,47 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/core_uncertainty_cut.patch"
 fails = "sdc"
+
+# netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the ring and core clock trees (specification, Scan)"
+
+[[allow]]
+what = "unread_input"
+names = ["link*_rx_side[0]", "link*_rx_side[1]", "link*_rx_side[2]", "link*_rx_side[3]", "link*_rx_side[4]"]
+reason = "sideband bits 4:0 are ignored when received (interface, Sideband)"
+
+# clock-domain crossings and asynchronous inputs found in the final netlist
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.core_handshake_reset", "u_clocks.ring_handshake_reset", "u_clocks.u_core_seen_ring.q", "u_clocks.u_ring_seen_core.q"]
+reason = "reset handshakes between the core and ring domains: each side's reset is held until the other side has seen it and echoed it (specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_q"]
+reason = "CONFIG is written on the ring and read by the core through two stages without a handshake; it takes effect at the next core reset, so it is static when read (interface, CONFIG)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n", "u_clocks.u_por_sync.u_stage_1"]
+reason = "asynchronous resets and the power-on reset, asserted at once and released through two-flop synchronizers in each domain (specification, Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.status_request", "u_ring.status_ack", "u_ring.cmd_request", "u_ring.cmd_ack"]
+gated_by = ["u_clocks.core_handshake_reset", "u_clocks.ring_handshake_reset", "u_clocks.core_rst", "u_clocks.u_core_echo.q", "u_clocks.u_ring_echo.q", "u_clocks.u_core_seen_ring.q", "u_clocks.u_ring_seen_core.q"]
+reason = "request and acknowledge toggles of the ring command and status handshakes, each into a two-flop synchronizer that either side's reset, as its handshake passes it across, clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_snapshot", "u_ring.cmd_rate_q", "u_ring.cmd_index_q", "u_ring.cmd_frame_q", "u_ring.sched_data", "u_ring.cmd_code_q", "u_ring.cmd_buffer_q"]
+reason = "command fields held on the ring side and the status snapshot held on the core side, taken only when the synchronized request or acknowledge toggle of their handshake arrives"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.u_core_mux.u_enable_a", "u_clocks.u_core_mux.u_enable_b", "u_sequencer.rate"]
+gated_by = ["u_sequencer.rate"]
+reason = "glitch-free clock mux: the rate select and each side's enable reach the other side's two-flop synchronizer (specification, Clocking)"
