@@ -99,3 +99,70 @@ regions, buffers every input port that meets logic, and puts three delay
 cells on each scan input; the shift constraints cut the hold checks at scan
 flops' D pins between the ring and core trees, and the full and compat
 constraints cut the scan paths at SI. Each has its reason in the file.
+
+Second ECO on run r4 (the final layout)
+---------------------------------------
+
+The ECO of commit 361bbe0 ran on run r4's routed database (8 threads, 23
+minutes). It renamed 3,010 nets, freed 14,448 cells of the port regions,
+buffered 11 input ports (clk_ring, clk_scan, test_mode and eight scan
+inputs), put 48 delay cells on the 16 scan inputs, and routed them before
+repair. Its own reading, per scene (ps)::
+
+  scene         setup before  hold before  setup after  hold after
+  full_slow        -17.5          38.2         0.6         38.2
+  full_fast        123.0          -1.6       123.0          5.4
+  compat_slow      111.3          38.2       121.7         38.2
+  compat_fast      252.4          -1.6       255.5          5.4
+  shift_slow       337.8          38.2       337.8         38.2
+  shift_fast       376.7          -1.6       376.7          5.4
+
+The final report and the GDS merge followed (``do-6_report do-gds`` of the
+variant eco). The project's own checks on the final DEF and netlist:
+
+- outline and chains (``scripts/check_floorplan.py``): core 209.952 x
+  419.040 um, utilization 48.21% at the floorplan, 14 macros, 3,331 pins,
+  16 chains of 1,421 to 1,422 flops, 0 broken: PASS.
+- SLVT share (``scripts/slvt_share.py``): 12,258 of 106,452 cells, 11.51%:
+  PASS.
+- scan shift (``make scan-shift`` on the routed netlist): every chain gave its
+  pattern back (1,523 to 1,524 bits each, no miss); FAIL on the six reset and
+  power-on synchronizer flops outside the chains.
+- clock insertion and skew (``make clock-insertion-final``, on the final
+  extraction)::
+
+    mode     corner   sinks  insertion  earliest   skew
+    full     slow     22491      392.5     261.2  131.3
+    full     typ      22491      330.2     209.9  120.3
+    full     fast     22491      299.1     183.8  115.3
+    compat   slow     22491      390.2     258.9  131.3
+    compat   typ      22491      328.4     208.1  120.3
+    compat   fast     22491      297.6     182.3  115.3
+
+  FAIL: insertion over 350 ps at SS and skew over 80 ps at every corner; the
+  latest sink is ``u_fabric_out.read_pointer_q[130]``, the earliest a bank
+  register. A ``repair_clock_tree`` trial on run r3's final layout with a
+  70 ps skew bound changed 14 clock cells and left the skew at 144.3 ps.
+
+``make views`` wrote the hand-off views from this layout: GDS, LEF abstract
+(548 kB), Liberty for full and compat at SS, TT and FF (each in a session
+with one corner, from the view constraints without a clock port driver),
+netlist, SPEF and the three SDCs. They are not committed.
+
+Whole sign-off on the final layout
+----------------------------------
+
+``signoff run signoff/xch.toml -j 6 -D final=...`` (signoff 1.6d) on this
+layout, started at commit 098a270's configuration. Read so far:
+
+- passed: lock, design, bench (18 of 18), coverage, size, placement, grid,
+  frozen (the ECO changed only sizes and buffers against the routed block it
+  started from), equiv, rtl, power, LVS and macros; several of these
+  reported FAIL only for a pending row under which nothing failed, and those
+  rows are gone.
+- structure and crossings failed on entries missing from the configuration
+  (seven lockup latches, sideband bits 4:0 that the interface ignores, and
+  the crossings of the handshakes and the clock mux). Commit eb033e2 lists
+  them; ``--only structure`` and ``--only crossings`` runs on the same layout
+  then passed.
+- antenna: the kit has no antenna rules.

@@ -67,6 +67,36 @@ given for the full and compat modes; shift mode is listed where it failed.
      - 0 router markers
      - not recorded
      - route_trial_2.rst
+   * - scan_shift
+     - a13680b
+     - scan shift simulation of the placed netlist
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - scan_shift.rst
+   * - r3
+     - 3d64369
+     - routed, GDS (flow of 8cae63d; repeats r2)
+     - -128.5 / +62.3 (flow extraction)
+     - -2.61 / 0 (flow extraction)
+     - -85.9 (shift, FF)
+     - 47,695 (global), 0 after detailed routing
+     - 0 router markers
+     - not recorded
+     - first_pass.rst
+   * - r4
+     - 3d64369
+     - routed, ECO, GDS, whole sign-off
+     - +0.6 / +121.7 (ECO's reading); -43.1 / +92.7 after the tree on placement wires
+     - 0 / 0 (ECO's reading)
+     - +5.4 (ECO's reading, every mode at FF)
+     - 42,917 (global), 0 after detailed routing
+     - see first_pass.rst
+     - 48,715 with SRAMs (routed)
+     - first_pass.rst
 
 Runs in this table that carry no per-mode figures were timed only by the
 flow's repair, on placement or global-route parasitics in the full mode with
