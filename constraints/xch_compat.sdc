@@ -20,13 +20,6 @@ set_case_analysis 0 [get_pins u_clocks.u_core_mux.u_out/A2]
 # test mode and scan shift are off at compatibility rate
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# With scan_en held at 0 every scan flop takes D. The kit's scan flop times its SI input only with SE high (the
-# arcs on SI carry when "SE" in its Liberty), which the timer does not apply under case analysis, so the scan paths
-# capture nothing in this mode and are cut at SI; the shift mode times them. The first whole sign-off's ECO read
-# 308 ps of setup on them here once the scan inputs had their delay cells (r4).
-set scan_flop_si [get_pins -of_objects [get_cells -filter {ref_name =~ SDF*} *] -filter {lib_pin_name == SI}]
-set_false_path -to $scan_flop_si
-
 # Outside test mode the ring registers run on clk_ring. The ring mux's clk_scan arc is cut as well, since case analysis
 # on its select alone leaves clk_scan on the ring registers as a second clock.
 set_disable_timing -from B1 -to Y [get_cells u_clocks.u_ring_mux]

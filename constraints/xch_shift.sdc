@@ -74,14 +74,3 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 set mux_syncs [get_pins {u_clocks.u_core_mux.u_sync_a_0/D u_clocks.u_core_mux.u_sync_b_0/D}]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to $mux_syncs
 set_false_path -hold -from [get_clocks clk_core] -to $mux_syncs
-
-# In shift every scan flop takes its scan input: scan_en is held at 1, and the kit's scan flop times its D input only
-# with SE low (the hold and setup arcs on D carry when "!SE" in its Liberty), which the timer does not apply under case
-# analysis. The functional paths between the ring tree (clk_scan through the ring mux) and the core tree (clk_core)
-# therefore capture nothing at their D pins in this mode; the first whole sign-off (r4) read up to 36 ps of hold on
-# them at FF. Their hold checks are cut in both directions between the trees. The scan paths (SI), the lockup latches
-# and every D path within one tree stay timed. The scan shift simulation of the routed netlist, in which every chain
-# shifts its pattern with scan_en high, shows the D inputs unused.
-set scan_flop_d [get_pins -of_objects [get_cells -filter {ref_name =~ SDF*} *] -filter {lib_pin_name == D}]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_scan] -through $scan_flop_d
-set_false_path -hold -from [get_clocks clk_scan] -to [get_clocks clk_core] -through $scan_flop_d
