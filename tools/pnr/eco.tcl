@@ -128,23 +128,6 @@ foreach net $unbuffered {
 }
 puts "eco: [llength $unbuffered] input ports buffered: [lmap net $unbuffered {$net getName}]"
 
-# Each scan input reaches the first flop of its chain, on the ring or the core
-# tree, with the port's budget counted from the mean clock arrival; the first
-# whole sign-off (r4) found scan_in[3] 81 ps short of hold at SS there. Three
-# delay cells on every scan input (about 210 ps at SS and 105 ps at FF) give
-# that margin; shift has 10 ns for setup.
-set scan_delays 0
-foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
-        continue
-    }
-    for {set stage 0} {$stage < 3} {incr stage} {
-        insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell HB4xp67_ASAP7_75t_R \
-            -buffer_name scan_in_delay_${chain}_$stage -net_name scan_in_delay_net_${chain}_$stage
-        incr scan_delays
-    }
-}
-puts "eco: $scan_delays delay cells on the scan inputs"
 detailed_placement
 global_route -end_incremental
 detailed_route
