@@ -91,7 +91,30 @@ results in hand (the rest had not run):
   every corner: scan_in[3] to the first flop of its chain (-81.4 ps at SS),
   and functional D paths between the ring and core trees (up to -35.6 ps at
   FF), which capture nothing while scan_en is high.
-- antenna: the kit has no antenna rules.
+- antenna: the kit has no antenna rules; IR passed (both rails within the
+  limit) as well, failing only on its pending row.
+- The run had not ended when this record was written (gatesim, routing, DRC,
+  the timing group, goals, faults and the record were still running), and no
+  runs/signoff.csv was recorded.
+
+Constraints taken back after this run
+-------------------------------------
+
+The early sign-off run of the test command, on a fresh placement with the
+constraints of commit 361bbe0, failed two checks: the shift D-pin false paths
+matched no path in any mode (exceptions), and the SI false paths in full and
+compat overrode the bounds on the ring and core crossings into scan inputs
+(constrained) and fell inside one clock without a proof. Commit 73cc3b7
+takes both back, and commit 39e1097 takes the scan-input delay cells out of
+the ECO, since with the scan paths timed at full rate they read 308 ps short
+of setup there (the ECO's first reading with them).
+
+The final layout above was therefore made and judged with constraints that
+the repository no longer holds: a rebuild from the current commit gives
+another layout, not yet judged. The misses that those constraints were to
+answer stay open: shift hold at scan flops' D pins between the ring and core
+trees (up to 35.6 ps at FF in the first whole run) and at the first flop of
+chain 3 from scan_in[3] (81.4 ps at SS).
 
 Fixes for the second ECO (commits 0014063 to 361bbe0): the ECO renames nets that share their driver's name, writes
 the routed block that it starts from for the frozen check, drops the port
@@ -165,4 +188,27 @@ layout, started at commit 098a270's configuration. Read so far:
   the crossings of the handshakes and the clock mux). Commit eb033e2 lists
   them; ``--only structure`` and ``--only crossings`` runs on the same layout
   then passed.
-- antenna: the kit has no antenna rules.
+- antenna: the kit has no antenna rules; IR passed (both rails within the
+  limit) as well, failing only on its pending row.
+- The run had not ended when this record was written (gatesim, routing, DRC,
+  the timing group, goals, faults and the record were still running), and no
+  runs/signoff.csv was recorded.
+
+Constraints taken back after this run
+-------------------------------------
+
+The early sign-off run of the test command, on a fresh placement with the
+constraints of commit 361bbe0, failed two checks: the shift D-pin false paths
+matched no path in any mode (exceptions), and the SI false paths in full and
+compat overrode the bounds on the ring and core crossings into scan inputs
+(constrained) and fell inside one clock without a proof. Commit 73cc3b7
+takes both back, and commit 39e1097 takes the scan-input delay cells out of
+the ECO, since with the scan paths timed at full rate they read 308 ps short
+of setup there (the ECO's first reading with them).
+
+The final layout above was therefore made and judged with constraints that
+the repository no longer holds: a rebuild from the current commit gives
+another layout, not yet judged. The misses that those constraints were to
+answer stay open: shift hold at scan flops' D pins between the ring and core
+trees (up to 35.6 ps at FF in the first whole run) and at the first flop of
+chain 3 from scan_in[3] (81.4 ps at SS).
