@@ -93,9 +93,15 @@ results in hand (the rest had not run):
   FF), which capture nothing while scan_en is high.
 - antenna: the kit has no antenna rules; IR passed (both rails within the
   limit) as well, failing only on its pending row.
+- The whole timing group (slack, clocks, electrical, parasitics, sdc,
+  constrained, exceptions, corners) ended in an error: the shift session at
+  SS had not finished after 60 minutes (sign-off's time-out with patience 3).
+  The full and compat sessions had finished; the shift D-pin false paths,
+  given as -through lists of 22,737 pins, are the likely cause, and they were
+  taken back (below).
 - The run had not ended when this record was written (gatesim, routing, DRC,
-  the timing group, goals, faults and the record were still running), and no
-  runs/signoff.csv was recorded.
+  goals, faults and the record were still running), and no runs/signoff.csv
+  was recorded.
 
 Constraints taken back after this run
 -------------------------------------
@@ -190,9 +196,15 @@ layout, started at commit 098a270's configuration. Read so far:
   then passed.
 - antenna: the kit has no antenna rules; IR passed (both rails within the
   limit) as well, failing only on its pending row.
+- The whole timing group (slack, clocks, electrical, parasitics, sdc,
+  constrained, exceptions, corners) ended in an error: the shift session at
+  SS had not finished after 60 minutes (sign-off's time-out with patience 3).
+  The full and compat sessions had finished; the shift D-pin false paths,
+  given as -through lists of 22,737 pins, are the likely cause, and they were
+  taken back (below).
 - The run had not ended when this record was written (gatesim, routing, DRC,
-  the timing group, goals, faults and the record were still running), and no
-  runs/signoff.csv was recorded.
+  goals, faults and the record were still running), and no runs/signoff.csv
+  was recorded.
 
 Constraints taken back after this run
 -------------------------------------
