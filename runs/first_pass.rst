@@ -99,9 +99,9 @@ results in hand (the rest had not run):
   The full and compat sessions had finished; the shift D-pin false paths,
   given as -through lists of 22,737 pins, are the likely cause, and they were
   taken back (below).
-- The run had not ended when this record was written (gatesim, routing, DRC,
-  goals, faults and the record were still running), and no runs/signoff.csv
-  was recorded.
+- The run was stopped after 114 minutes, before gatesim, routing, DRC,
+  goals, faults and the record had ended, so that the test command could run
+  alone; no runs/signoff.csv was recorded.
 
 Constraints taken back after this run
 -------------------------------------
@@ -202,9 +202,9 @@ layout, started at commit 098a270's configuration. Read so far:
   The full and compat sessions had finished; the shift D-pin false paths,
   given as -through lists of 22,737 pins, are the likely cause, and they were
   taken back (below).
-- The run had not ended when this record was written (gatesim, routing, DRC,
-  goals, faults and the record were still running), and no runs/signoff.csv
-  was recorded.
+- The run was stopped after 114 minutes, before gatesim, routing, DRC,
+  goals, faults and the record had ended, so that the test command could run
+  alone; no runs/signoff.csv was recorded.
 
 Constraints taken back after this run
 -------------------------------------
