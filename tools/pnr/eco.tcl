@@ -1,10 +1,10 @@
-# laypnr: timing ECO on the routed block, in every sign-off mode at once.
+# laypnr: timing ECO on the routed block, in every sign-off mode.
 #
-# The routed database of the base variant is timed in the three sign-off modes
-# (full, compat, shift), each at the slow and the fast corner, on its own
-# extraction. laypnr's routed repair then mends setup and hold in all six
-# scenes together, routes the changed nets and extracts again, round by round,
-# and keeps only rounds that gain. Fillers come out first and go back in at
+# The routed database of the base variant is timed in the sign-off modes,
+# each at the slow and the fast corner, on its own extraction. laypnr's routed
+# repair then mends setup and hold in all their scenes together (shift in a
+# second session, below), routes the changed nets and extracts again, round
+# by round, and keeps only rounds that gain. Fillers come out first and go back in at
 # the end. The result is the fill stage of the eco variant, from which the
 # flow writes the final report, the netlist, the parasitics and the GDS.
 #
@@ -21,9 +21,23 @@ set_extraction_rules_file $::env(RCX_RULES)
 
 # Modes and scenes. Each mode's scenes exist before its constraints are read,
 # so that the port budgets find the clock arrivals of that mode's tree.
+#
+# With compat loaded, laypnr drops the shift mode's hold paths from every
+# report and repair (run r4's ECO read shift hold as met; the same layout,
+# loaded with full and shift only or with shift alone, read -80.5 ps at FF).
+# The main pass therefore takes every mode but shift, and a second session
+# (XCH_ECO_PASS=shift, started at the end of this one) repairs shift beside
+# full, on the main pass's result.
+set pass [expr {[info exists ::env(XCH_ECO_PASS)] ? $::env(XCH_ECO_PASS) : "main"}]
+if {$pass eq "main"} {
+    set modes [lsearch -all -inline -not -exact $::env(XCH_ECO_MODES) shift]
+    file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+    set modes {full shift}
+}
 set ::clock_tree_built 1
 set scenes {}
-foreach mode $::env(XCH_ECO_MODES) {
+foreach mode $modes {
     set_mode $mode
     foreach corner $::env(CORNERS) {
         set libs $::env([string toupper $corner]_LIB_FILES)
@@ -50,11 +64,28 @@ proc eco_worst {scene delay} {
 proc eco_report {label} {
     extract_parasitics -for_timing
     foreach scene $::scenes {
-        puts "eco $label scene $scene setup [eco_worst $scene max] hold [eco_worst $scene min]"
+        puts "eco $::pass $label scene $scene setup [eco_worst $scene max] hold [eco_worst $scene min]"
     }
 }
 
 eco_report before
+
+proc eco_repair {} {
+    repair_routed_timing -rounds $::env(XCH_ECO_ROUNDS) -more_rounds \
+        -hold_margin $::env(XCH_ECO_HOLD_MARGIN) \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)]
+}
+
+# shift pass
+if {$pass eq "shift"} {
+    eco_repair
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    eco_report after
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    return
+}
 
 # The designed clock tree names each of its buffers and the net that the
 # buffer drives alike (clock_clk_a_local, clock_leaf_N). A Verilog netlist
@@ -132,13 +163,14 @@ detailed_placement
 global_route -end_incremental
 detailed_route
 
-repair_routed_timing -rounds $::env(XCH_ECO_ROUNDS) -more_rounds \
-    -hold_margin $::env(XCH_ECO_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)]
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+eco_repair
 eco_report after
+set main_db $::env(RESULTS_DIR)/6_0_eco_main.odb
+orfs_write_db $main_db
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# the shift pass, in a session of its own
+exec -ignorestderr env XCH_ECO_PASS=shift XCH_ECO_START=$main_db \
+    $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) [info script] >@ stdout 2>@ stderr
+if {![file exists $::env(RESULTS_DIR)/6_1_fill.odb]} {
+    error "eco: the shift pass wrote no database"
+}
