@@ -84,7 +84,7 @@ if {$pass eq "shift"} {
     global_connect
     eco_report after
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    return
+    exit
 }
 
 # The designed clock tree names each of its buffers and the net that the
