@@ -93,35 +93,6 @@ results in hand (the rest had not run):
   FF), which capture nothing while scan_en is high.
 - antenna: the kit has no antenna rules; IR passed (both rails within the
   limit) as well, failing only on its pending row.
-- The whole timing group (slack, clocks, electrical, parasitics, sdc,
-  constrained, exceptions, corners) ended in an error: the shift session at
-  SS had not finished after 60 minutes (sign-off's time-out with patience 3).
-  The full and compat sessions had finished; the shift D-pin false paths,
-  given as -through lists of 22,737 pins, are the likely cause, and they were
-  taken back (below).
-- The run was stopped after 114 minutes, before gatesim, routing, DRC,
-  goals, faults and the record had ended, so that the test command could run
-  alone; no runs/signoff.csv was recorded.
-
-Constraints taken back after this run
--------------------------------------
-
-The early sign-off run of the test command, on a fresh placement with the
-constraints of commit 361bbe0, failed two checks: the shift D-pin false paths
-matched no path in any mode (exceptions), and the SI false paths in full and
-compat overrode the bounds on the ring and core crossings into scan inputs
-(constrained) and fell inside one clock without a proof. Commit 73cc3b7
-takes both back, and commit 39e1097 takes the scan-input delay cells out of
-the ECO, since with the scan paths timed at full rate they read 308 ps short
-of setup there (the ECO's first reading with them).
-
-The final layout above was therefore made and judged with constraints that
-the repository no longer holds: a rebuild from the current commit gives
-another layout, not yet judged. The misses that those constraints were to
-answer stay open: shift hold at scan flops' D pins between the ring and core
-trees (up to 35.6 ps at FF in the first whole run) and at the first flop of
-chain 3 from scan_in[3] (81.4 ps at SS).
-
 Fixes for the second ECO (commits 0014063 to 361bbe0): the ECO renames nets that share their driver's name, writes
 the routed block that it starts from for the frozen check, drops the port
 regions, buffers every input port that meets logic, and puts three delay

@@ -22,12 +22,12 @@ set_extraction_rules_file $::env(RCX_RULES)
 # Modes and scenes. Each mode's scenes exist before its constraints are read,
 # so that the port budgets find the clock arrivals of that mode's tree.
 #
-# With compat loaded, laypnr drops the shift mode's hold paths from every
-# report and repair (run r4's ECO read shift hold as met; the same layout,
-# loaded with full and shift only or with shift alone, read -80.5 ps at FF).
-# The main pass therefore takes every mode but shift, and a second session
+# The main pass takes every mode but shift, and a second session
 # (XCH_ECO_PASS=shift, started at the end of this one) repairs shift beside
-# full, on the main pass's result.
+# full, on the main pass's result. This split made run r5. It isn't needed
+# for the timer's sake: on run r4's final layout a session with all three
+# modes read the shift scenes as one with shift alone did (-80.5 ps hold at
+# FF); an all-mode repair was not tried.
 set pass [expr {[info exists ::env(XCH_ECO_PASS)] ? $::env(XCH_ECO_PASS) : "main"}]
 if {$pass eq "main"} {
     set modes [lsearch -all -inline -not -exact $::env(XCH_ECO_MODES) shift]
