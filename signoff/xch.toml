@@ -1,6 +1,10 @@
 include = "signoff/xch.limits.toml"
 design = "design.json"
 
+# The exception and constraint audit at SS took over an hour on the routed
+# block (run r5) and ended at the time-out of the default patience of 3.
+patience = 6
+
 # the final layout: the routed block after its timing ECO
 [vars]
 final = "build/route/results/asap7/xch/eco"
