@@ -97,7 +97,38 @@ given for the full and compat modes; shift mode is listed where it failed.
      - see first_pass.rst
      - 48,715 with SRAMs (routed)
      - first_pass.rst
+   * - r5
+     - 3d64369
+     - routed, ECO in two sessions, GDS, whole sign-off stopped in its faults check
+     - -11.2 / met (sign-off; flow report -12.3 / +107.0)
+     - -0.015 / 0 (sign-off)
+     - -3.8 (FF, every mode, at one SRAM input; sign-off)
+     - as r4, 0 after detailed routing
+     - see r5.rst
+     - 48,753 with SRAMs (routed)
+     - r5.rst
+   * - r5t
+     - 3d64369
+     - routed, ECO, GDS with a rebalanced clk_core tree (not adopted)
+     - -42.9 / +77.3 (ECO's reading); -183.1 before the ECO (flow)
+     - -1.41 before the ECO (flow)
+     - +6.5 (ECO's reading)
+     - 45,679 (global; r5 41,901 by the same report), 0 after detailed routing
+     - not judged
+     - 48,802 with SRAMs (routed)
+     - r5.rst
+   * - r6
+     - 3d64369
+     - routed, stopped in the ECO (scan input bound, 12 ps hold margin)
+     - -73.5 / +45.9 (ECO's reading); -50.7 before the ECO (flow)
+     - -0.41 before the ECO (flow)
+     - +12.1 (ECO's reading)
+     - not read
+     - not judged
+     - not recorded
+     - r5.rst
 
 Runs in this table that carry no per-mode figures were timed only by the
 flow's repair, on placement or global-route parasitics in the full mode with
-scan enable free. Run r2 was timed by the flow's own extraction; no run has reached sign-off yet.
+scan enable free. Run r2 was timed by the flow's own extraction. Run r5's whole
+sign-off run read every check but faults and the record.
