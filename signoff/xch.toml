@@ -2,8 +2,8 @@ include = "signoff/xch.limits.toml"
 design = "design.json"
 
 # The exception and constraint audit at SS took over an hour on the routed
-# block (run r5) and ended at the time-out of the default patience of 3.
-patience = 6
+# block (run r5) and ended at the time-out of patience 3 (60 minutes).
+patience = 8
 
 # the final layout: the routed block after its timing ECO
 [vars]
@@ -59,8 +59,15 @@ patch = "tests/faults/late_relay_head_unchecked.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/credit_lost_after_transmit.patch"
+fails = "bench"
+
+# Caught by the constraint audit, which takes hours at SS on this block, so it
+# is planted only in the release run.
+[[fault]]
 patch = "tests/faults/core_uncertainty_cut.patch"
 fails = "sdc"
+release = true
 
 # netlist structure
 [[allow]]
