@@ -99,7 +99,7 @@ given for the full and compat modes; shift mode is listed where it failed.
      - first_pass.rst
    * - r5
      - 3d64369
-     - routed, ECO in two sessions, GDS, whole sign-off stopped in its faults check
+     - routed, ECO in two sessions, GDS, whole sign-off (second run to its end, recorded)
      - -11.2 / met (sign-off; flow report -12.3 / +107.0)
      - -0.015 / 0 (sign-off)
      - -3.8 (FF, every mode, at one SRAM input; sign-off)
@@ -131,4 +131,5 @@ given for the full and compat modes; shift mode is listed where it failed.
 Runs in this table that carry no per-mode figures were timed only by the
 flow's repair, on placement or global-route parasitics in the full mode with
 scan enable free. Run r2 was timed by the flow's own extraction. Run r5's whole
-sign-off run read every check but faults and the record.
+sign-off runs: the first read every check but faults and the record; the
+second ran to its end and wrote runs/signoff.csv.

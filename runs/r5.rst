@@ -7,8 +7,9 @@ unchanged, so synthesis gave the same netlist and the flow restarted at the
 clock tree, whose recipe file had changed. The routed block before the ECO
 equals run ``r4``'s to the tenth of a picosecond (flow reading: full SS setup
 -21.1 ps, TNS -122.3 ps; FF hold -12.4 ps full, -81.5 ps shift; 0 router
-markers). The whole sign-off run on its final layout read every check but
-faults and the record, and was stopped after 260 minutes.
+markers). The first whole sign-off run on its final layout read every check
+but faults and the record, and was stopped after 260 minutes; the second
+(commit 739c392) ran to its end in 232 minutes and recorded its figures.
 
 .. image:: r5.png
    :width: 240
@@ -49,10 +50,35 @@ Whole sign-off
 
 ``signoff run signoff/xch.toml -j 6 --record`` (signoff 1.6d), the only
 sign-off run on the machine at the time, with the project's own checks
-beside it (``make own-checks``).
+beside it (``make own-checks``). It was stopped after 260 minutes.
 
-Read in the run (elapsed seconds from its start, on 15 cores with other
-work beside it):
+The second whole run, ``signoff run signoff/xch.toml -j 6 --record`` at
+commit 739c392 (patience 8; the fault that needs the constraint audit at SS
+planted only at release, and a lost-credit fault caught by the bench in its
+place), ran on the same layout from start to end in 13,877 seconds, beside
+the ECO, the flow and a partial sign-off of run ``r7``. The constraint
+audits took about 100 minutes a mode at SS. Its verdict: SIGNOFF FAIL, 25
+checks passed; sdc, constrained and exceptions failed only on the first
+run's pending rows (every item under them passed); slack and clocks open.
+Excerpt of its report::
+
+  OPEN  slack        68 of 72 items passed, 2160 s
+  OPEN  clocks       18 of 24 items passed, 13868 s
+        fail port_skew/full/SS/clk_core: 0.061867 ns (at most 0.044445),
+             u_fabric_out.fab_out_tdata[211]$_DFF_P_/CLK at 0.262, mean 0.3238;
+             941 of 5799 port registers over
+  FAIL  sdc          32 of 33 items passed, 13877 s
+  PASS  faults       2 of 2 items passed, 208 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL xch (not signed off): 25 passed; failed: sdc, constrained,
+        exceptions; open: slack, clocks; not applicable: antenna, rebuilt,
+        levels, record
+
+The port skew misses at compat SS as well (61.9 ps against 57.1 ps, 139
+registers), and at TT and FF in both modes. ``runs/signoff.csv`` is written
+by the sign-off command (``--record``), not by hand.
+
+Both runs together (the second run's result where both read a check):
 
 .. list-table::
    :header-rows: 1
@@ -71,17 +97,19 @@ work beside it):
        which nothing failed (those rows are removed)
    * - slack
      - open: the misses below, on their pending row
-   * - sdc, exceptions, constrained, clocks
-     - not judged: the audit session at full SS had not ended after 60
-       minutes (the time-out at the default patience of 3)
+   * - sdc, exceptions, constrained
+     - every item passed (second run); each check failed only on its pending
+       row from the first run, under which nothing failed
+   * - clocks
+     - open: port skew of clk_core (below)
    * - antenna
      - not applicable: the kit has no antenna rules
    * - rebuilt
      - not applicable: no hand-off view is committed
-   * - faults, record
-     - not judged: the run was stopped after 260 minutes while the fault
-       ``core_uncertainty_cut`` ran its own constraint audit at SS, so no
-       ``runs/signoff.csv`` was written
+   * - faults
+     - passed (second run): the bench fails both planted faults
+   * - record
+     - 19 figures written to ``runs/signoff.csv`` (second run)
 
 DRC ran on 190 of the die's 946 windows, and 284,218 markers in 14 rules
 that stock blocks break too were not judged (the command's own notes). The
