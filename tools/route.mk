@@ -106,7 +106,11 @@ ECO_RESULTS = $(abspath $(ROUTE_DIR))/results/asap7/xch/eco
 ECO_LOGS = $(abspath $(ROUTE_DIR))/logs/asap7/xch/eco
 ECO_REPORTS = $(abspath $(ROUTE_DIR))/reports/asap7/xch/eco
 ECO_MODES = full compat shift
-ECO_HOLD_MARGIN ?= 5
+# Margins over the ECO's own reading: sign-off read up to about 12 ps less setup
+# (port paths) and hold (long wires into SRAMs and scan hops
+# between banks) than laypnr did on run r5's final layout.
+ECO_SETUP_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 15
 ECO_ROUNDS ?= 3
 
 $(eval $(call route_inputs,6_eco,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_CONSTRAINTS) $(PNR_ROOT)/tools/pnr/eco.tcl $(ROUTE_COMMON)))
@@ -116,7 +120,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ROUTE_STAMPS)/6_eco.sum
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/tools/pnr/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		XCH_ECO_START=$(ROUTE_RESULTS)/6_final.odb XCH_ECO_SDC_DIR=$(dir $(PNR_SDC)) XCH_ECO_MODES="$(ECO_MODES)" \
-		XCH_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) XCH_ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null
+		XCH_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) XCH_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) XCH_ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null
 	grep '^eco ' $(ECO_LOGS)/6_0_eco.log \
 		| tee $(ECO_REPORTS)/6_0_eco.rpt
 	test -f $@

@@ -9,7 +9,8 @@
 # flow writes the final report, the netlist, the parasitics and the GDS.
 #
 # Environment (from tools/route.mk): XCH_ECO_START (routed .odb), XCH_ECO_SDC_DIR
-# (the sign-off constraints), XCH_ECO_MODES, XCH_ECO_HOLD_MARGIN (ps),
+# (the sign-off constraints), XCH_ECO_MODES, XCH_ECO_SETUP_MARGIN and
+# XCH_ECO_HOLD_MARGIN (ps),
 # XCH_ECO_ROUNDS, and the flow's CORNERS, *_LIB_FILES, RCX_RULES, FILL_CELLS,
 # RESULTS_DIR.
 
@@ -72,6 +73,7 @@ eco_report before
 
 proc eco_repair {} {
     repair_routed_timing -rounds $::env(XCH_ECO_ROUNDS) -more_rounds \
+        -setup_margin $::env(XCH_ECO_SETUP_MARGIN) \
         -hold_margin $::env(XCH_ECO_HOLD_MARGIN) \
         -extract_args [list -ext_model_file $::env(RCX_RULES)]
 }
