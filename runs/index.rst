@@ -127,6 +127,16 @@ given for the full and compat modes; shift mode is listed where it failed.
      - not judged
      - not recorded
      - r5.rst
+   * - r7
+     - 3d64369
+     - r5's routed block, ECO with 15 ps setup and hold margins, GDS, partial sign-off
+     - +2.5 / +123.0 (sign-off); flow report -5.5 / +114.2
+     - 0 / 0 (sign-off)
+     - +5.6 (FF, every mode, at one SRAM input; sign-off)
+     - as r5
+     - not read
+     - 48,769 with SRAMs (routed)
+     - r7.rst
 
 Runs in this table that carry no per-mode figures were timed only by the
 flow's repair, on placement or global-route parasitics in the full mode with
