@@ -134,7 +134,7 @@ given for the full and compat modes; shift mode is listed where it failed.
      - 0 / 0 (sign-off)
      - +5.6 (FF, every mode, at one SRAM input; sign-off)
      - as r5
-     - not read
+     - passed (sign-off, 190 of 946 windows)
      - 48,769 with SRAMs (routed)
      - r7.rst
 
