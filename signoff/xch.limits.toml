@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# twice the specification's estimate of about 52,000 instances, since synthesis
+# settings alone move the count by half
 cells = 104000
 
 [limits]
@@ -107,3 +109,9 @@ min = 4.0
 [[goal]]
 figure = "bench_bank_accesses_per_cycle"
 min = 8.0
+
+# outline at RTL freeze: die 214.272 x 423.360 um, 2:1, from 48% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max = 90715
