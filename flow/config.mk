@@ -28,6 +28,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # floorplan
+# The outline was sized from the frozen RTL's synthesis at 48% utilization and
+# 2:1, and is now fixed, so that a later netlist cannot move it.
+export DIE_AREA = 0 0 214.272 423.360
+export CORE_AREA = 2.16 2.16 212.112 421.200
 export XCH_UTILIZATION = 48
 export XCH_ASPECT_RATIO = 2
 export XCH_CORE_MARGIN = 2.16

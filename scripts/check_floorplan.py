@@ -100,6 +100,14 @@ def core_of(design, settings):
 
 
 def check_outline(floorplan, sizes, settings):
+    units = floorplan["units"]
+    die = tuple(value / units for value in floorplan["die"])
+    frozen = tuple(float(value) for value in settings["DIE_AREA"].split())
+    if len(frozen) != 4 or any(abs(a - b) > 1e-3 for a, b in zip(die, frozen)):
+        miss(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um is not the frozen outline {settings['DIE_AREA']}")
+    frozen_core = tuple(float(value) for value in settings["CORE_AREA"].split())
+    if len(frozen_core) != 4 or any(abs(a - b) > 1e-3 for a, b in zip(core_of(floorplan, settings), frozen_core)):
+        miss(f"core does not match the frozen core {settings['CORE_AREA']}")
     x0, y0, x1, y1 = core_of(floorplan, settings)
     width, height = x1 - x0, y1 - y0
     if abs(height / width - float(settings["XCH_ASPECT_RATIO"])) > 0.01:

@@ -18,11 +18,13 @@ if (flipped, moved, dropped) != (1, 1, 1):
     sys.exit(f"cannot break the layout: {flipped} {moved} {dropped}")
 open(sys.argv[2], "w").write(text)
 PYTHON
+sed -E 's/^DIEAREA \( 0 0 \) \( [0-9]+ ([0-9]+) \)/DIEAREA ( 0 0 ) ( 216432 \1 )/' "$build/xch_floorplan.def" > "$work/xch_floorplan.def"
+grep -q "^DIEAREA ( 0 0 ) ( 216432 " "$work/xch_floorplan.def" || { echo "cannot widen the die"; exit 1; }
 awk -F'\t' '!($1 == "3" && $3 == "flop" && n++ < 20)' "$build/xch_scan_chains.txt" > "$work/xch_scan_chains.txt"
 
 status=0
 python3 scripts/check_floorplan.py "$work/xch_placed.def" flow/config.mk "$work/xch_scan_chains.txt" \
-  --floorplan "$build/xch_floorplan.def" > "$work/check.log" || status=$?
+  --floorplan "$work/xch_floorplan.def" > "$work/check.log" || status=$?
 cat "$work/check.log"
 
 failed=0
@@ -31,7 +33,7 @@ if [ "$status" -ne 1 ]; then
   failed=1
 fi
 for expected in "fakeram7_256x256\|bank.* (N) faces west, not east" "link0_rx_valid is on the west edge" \
-  "no keep-out in the channel" "chain lengths .* differ by more than 10" "chain 3 does not reach"; do
+  "no keep-out in the channel" "die 216.432 x .* is not the frozen outline" "chain lengths .* differ by more than 10" "chain 3 does not reach"; do
   if ! grep -q "MISS .*$expected" "$work/check.log"; then
     echo "not reported: $expected"
     failed=1
