@@ -137,6 +137,16 @@ given for the full and compat modes; shift mode is listed where it failed.
      - passed (sign-off, 190 of 946 windows)
      - 48,769 with SRAMs (routed)
      - r7.rst
+   * - bank_count
+     - 3d64369
+     - synthesis only, at NUM_BANKS 6, 7 and 8
+     - -40.1 / -39.5 / -106.9 at 6 / 7 / 8 banks (synthesis, full only)
+     - -0.77 / -0.18 / -7.07 at 6 / 7 / 8 banks (synthesis, full only)
+     - not timed
+     - not routed
+     - not routed
+     - 10,240.8 / 10,660.0 / 11,021.8 at 6 / 7 / 8 banks (synthesis)
+     - bank_count.rst
 
 Runs in this table that carry no per-mode figures were timed only by the
 flow's repair, on placement or global-route parasitics in the full mode with
