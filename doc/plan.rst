@@ -12,9 +12,11 @@ flit in a relay buffer until its release slot.
 With eight banks a slot can carry eight bank accesses, four transmits and four
 receives. Two local flits leave and two arrive in each cycle, and relayed flits
 fill the other two transmit slots. Each link then carries 288 Gb/s in each
-direction at full rate. The bank count is the parameter ``NUM_BANKS``, planned
-at 8. Six or seven banks are accepted if the first synthesis shows that eight
+direction at full rate. The bank count is the parameter ``NUM_BANKS``, set
+at 8. Six or seven banks were allowed if the first synthesis showed that eight
 do not fit, at the cost of local traffic (1.5 flits each way per cycle at six).
+Eight fit, and the trial synthesis at six, seven and eight banks is recorded
+in *Tile bank count*.
 
 The ports, the schedule entry, the slot timing and every check are specified
 in *Babaxa-XCH interface*. This plan gives the structure, clocking, floorplan
@@ -23,10 +25,10 @@ and budgets behind that specification.
 Levels and names
 ----------------
 
-The block is hardened as one flat level. At about 55,000 instances a flat
-layout runs in minutes, and one clock tree under the insertion cap is easier
-to balance without an abstract boundary. Flat timing is therefore the sign-off
-timing.
+The block is hardened as one flat level. At 64,112 synthesized cells
+(*Tile bank count*, eight banks) a flat layout runs in minutes, and one clock
+tree under the insertion cap is easier to balance without an abstract
+boundary. Flat timing is therefore the sign-off timing.
 
 ======================  ===========================================================
 item                    name
@@ -257,9 +259,10 @@ total                                                                           
 =====================  =========================================================  ============
 
 Because the kit has neither a 2:1 mux cell nor an enable flop, about 31,000
-other cells are expected, and with the clock tree and repair buffers the block
-holds about 55,000 instances. The scan flops (1.35 x 0.27 um each) take about
-7,600 um2 and the other cells about 2,800 um2.
+other cells were expected. Synthesis at eight banks gives 64,112 cells, 22,753
+of them flops (*Tile bank count*), before the clock tree and repair buffers.
+The scan flops (1.35 x 0.27 um each) take about 7,600 um2 and the other cells
+about 2,800 um2.
 
 The macros cover 31,377 um2 (8 x 33.25 x 84.0, 2 x 16.72 x 84.0 and
 4 x 33.25 x 46.8 um). With about 10,400 um2 of standard cells at 48%
