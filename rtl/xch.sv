@@ -83,6 +83,7 @@ module xch
     .clk_scan(clk_scan),
     .clk_ring(clk_ring),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .core_rst_n(core_rst_n),
     .ring_rst_n(ring_rst_n),
     .rate_sel(rate_sel),

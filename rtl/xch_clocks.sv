@@ -4,6 +4,7 @@ module xch_clocks (
   input  logic clk_scan,
   input  logic clk_ring,
   input  logic test_mode,
+  input  logic scan_en,
   input  logic core_rst_n,
   input  logic ring_rst_n,
   input  logic rate_sel,
@@ -65,6 +66,7 @@ module xch_clocks (
   xch_reset_sync u_por_sync (
     .clk(clk_core),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .reset_n(power_on_n),
     .rst(por_rst)
   );
@@ -72,6 +74,7 @@ module xch_clocks (
   xch_reset_sync u_core_sync (
     .clk(clk_core),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .reset_n(core_rst_n),
     .rst(core_rst_synced)
   );
@@ -79,6 +82,7 @@ module xch_clocks (
   xch_reset_sync u_ring_sync (
     .clk(ring_clk),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .reset_n(ring_rst_n),
     .rst(ring_rst)
   );
