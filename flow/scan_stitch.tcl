@@ -84,6 +84,22 @@ proc crosses_in {flop} {
   return 0
 }
 
+# Port behind the buffers that drive a net, or nothing.
+proc from_port {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -115,12 +131,48 @@ proc centre {items} {
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
+# Clock domains of a strip with their flops, nearest to the test pins first
+# by mean distance, as {distance domain flops}.
+proc domain_order {strip test_x} {
+  array set by_domain {}
+  foreach flop $strip {
+    lappend by_domain([lindex $flop 3]) $flop
+  }
+  set domains {}
+  foreach domain [array names by_domain] {
+    set distance 0
+    foreach flop $by_domain($domain) {
+      incr distance [expr {abs([lindex $flop 0] - $test_x) + [lindex $flop 1]}]
+    }
+    lappend domains [list [expr {$distance / [llength $by_domain($domain)]}] $domain $by_domain($domain)]
+  }
+  return [lsort -integer -index 0 $domains]
+}
+
 proc new_net {block name} {
   set net [odb::dbNet_create $block $name]
   if {$net eq "NULL"} {
     error "net $name exists"
   }
   return $net
+}
+
+# Takes a load off the net of a tie cell, and removes the tie cell once it
+# drives nothing else.
+proc drop_tie_load {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+    error "[[$iterm getInst] getName] [[$iterm getMTerm] getName] is not tied"
+  }
+  $iterm disconnect
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
 }
 
 proc new_cell {block master name x y} {
@@ -138,12 +190,84 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
     lassign [location $inst] x y
-    lappend flops [list $x $y $inst [clock_root [[$inst findITerm CLK] getNet]]]
+    lappend flops [list $x $y $inst [clock_root [[$inst findITerm CLK] getNet]] scan]
   }
 }
 if {[llength $flops] < $chain_count} {
   error "[llength $flops] scan flops for $chain_count chains"
 }
+
+# gated reset synchronizers
+# The kit has no scan flop with an asynchronous set or reset, so a reset
+# synchronizer's first stage takes the chain through an AND2 of scan_en and a
+# tied scan input on its D, and its second stage follows it. Each pair opens a
+# chain, so that neither stage can end one.
+set pairs {}
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFASRHQN} [[$inst getMaster] getName]] || [regexp {u_clocks\W+u_core_mux\W} [$inst getName]]} {
+    continue
+  }
+  set driver [driver_of [[$inst findITerm D] getNet]]
+  if {$driver eq "" || ![regexp {^AND2x} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set gate [$driver getInst]
+  set scan_pin ""
+  set enable_pin ""
+  foreach pin {A B} {
+    set iterm [$gate findITerm $pin]
+    if {[from_port [$iterm getNet]] eq "scan_en"} {
+      set enable_pin $iterm
+    } else {
+      set scan_pin $iterm
+    }
+  }
+  if {$enable_pin eq "" || $scan_pin eq ""} {
+    error "[$gate getName] takes no scan_en"
+  }
+  set second ""
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[regexp {^DFFASRHQN} [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      set second $load
+    }
+  }
+  if {$second eq ""} {
+    error "[$inst getName] has no second stage"
+  }
+  set domain [clock_root [[$inst findITerm CLK] getNet]]
+  if {[clock_root [[$second findITerm CLK] getNet]] ne $domain} {
+    error "[$inst getName] and [$second getName] are on different clocks"
+  }
+  lassign [location $inst] x y
+  lassign [location $second] x2 y2
+  lappend pairs [list [list $x $y $inst $domain first $scan_pin $enable_pin] [list $x2 $y2 $second $domain second]]
+}
+
+# Each pair opens the chain of the nearest strip that starts in the pair's
+# clock domain, so that no lockup latch follows it, or of the nearest strip
+# if none does. The strips then give up as many flops as the pairs add, so
+# that the chains stay equal.
+set test_x [lindex [location [lindex [[$block findBTerm scan_in\[0\]] getBPins] 0]] 0]
+set flops [lsort -integer -index 0 $flops]
+set total [llength $flops]
+set strips {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+  lappend strips [list [lindex [centre $strip] 0] [lindex [domain_order $strip $test_x] 0 1]]
+}
+array unset heads
+foreach pair $pairs {
+  lassign [lindex $pair 0] x y inst domain
+  set candidates {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [lindex $strips $chain] centre_x first_domain
+    lappend candidates [list [expr {$first_domain ne $domain}] [expr {abs($centre_x - $x)}] $chain]
+  }
+  set best [lindex [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0]
+  lappend heads([lindex $best 2]) {*}$pair
+}
+set length_total [expr {$total + 2 * [llength $pairs]}]
 
 # chains by location
 # Flops are dealt into vertical strips of equal count, one a chain. Each
@@ -151,30 +275,20 @@ if {[llength $flops] < $chain_count} {
 # through the east half, so that both ends lie near the test pins on the
 # south edge. A chain takes its clock domains one after the other, nearest
 # to the test pins first, so that it changes tree as rarely as possible.
-set test_x [lindex [location [lindex [[$block findBTerm scan_in\[0\]] getBPins] 0]] 0]
-set flops [lsort -integer -index 0 $flops]
-set total [llength $flops]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set end [expr {($chain + 1) * $total / $chain_count}]
+  set head {}
+  if {[info exists heads($chain)]} {
+    set head $heads($chain)
+  }
+  set length [expr {($chain + 1) * $length_total / $chain_count - $chain * $length_total / $chain_count}]
+  set end [expr {$start + $length - [llength $head]}]
   set strip [lrange $flops $start [expr {$end - 1}]]
   set start $end
-  array unset by_domain
-  foreach flop $strip {
-    lappend by_domain([lindex $flop 3]) $flop
-  }
-  set domains {}
-  foreach domain [array names by_domain] {
-    set distance 0
-    foreach flop $by_domain($domain) {
-      incr distance [expr {abs([lindex $flop 0] - $test_x) + [lindex $flop 1]}]
-    }
-    lappend domains [list [expr {$distance / [llength $by_domain($domain)]}] $domain]
-  }
   set order {}
-  foreach entry [lsort -integer -index 0 $domains] {
-    set members [lsort -integer -index 0 $by_domain([lindex $entry 1])]
+  foreach entry [domain_order $strip $test_x] {
+    set members [lsort -integer -index 0 [lindex $entry 2]]
     set half [expr {([llength $members] + 1) / 2}]
     lappend order {*}[lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
     lappend order {*}[lsort -integer -decreasing -index 1 [lrange $members $half end]]
@@ -193,12 +307,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "chain $chain has no flop to end on"
   }
   set tail [lindex $order $i]
-  set order [concat [lreplace $order $i $i] [list $tail]]
+  set order [concat $head [lreplace $order $i $i] [list $tail]]
   lappend chains $order
+}
+if {$start != $total} {
+  error "$start of $total scan flops dealt into the chains"
 }
 
 # stitching
-# SDFH has only an inverting output, so each stage inverts the shifted data.
+# SDFH and DFFASRHQN have only an inverting output, so each stage inverts the
+# shifted data.
 # A lockup latch, clocked by the launching flop's clock, is placed wherever a
 # chain passes from one clock tree to another.
 set latch_master [master_of DLLx1]
@@ -232,7 +350,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       puts $record "$chain\t$position\tlockup\t[$latch getName]\t[lindex $previous 3]"
       incr lockups
     }
-    [$inst findITerm SI] connect $data
+    switch [lindex $flop 4] {
+      scan {
+        [$inst findITerm SI] connect $data
+      }
+      first {
+        set scan_pin [lindex $flop 5]
+        drop_tie_load $scan_pin
+        $scan_pin connect $data
+      }
+      second {
+        if {[[$inst findITerm D] getNet] ne $data} {
+          error "[$inst getName] does not follow its first stage"
+        }
+      }
+    }
     set data [[$inst findITerm QN] getNet]
     if {$data eq "NULL"} {
       set data [new_net $block [$inst getName]_qn]
@@ -285,7 +417,14 @@ if {$root_net eq "NULL"} {
 set loads {}
 foreach chain $chains {
   foreach flop $chain {
-    lappend loads [list [lindex $flop 0] [lindex $flop 1] [[lindex $flop 2] findITerm SE]]
+    switch [lindex $flop 4] {
+      scan {
+        lappend loads [list [lindex $flop 0] [lindex $flop 1] [[lindex $flop 2] findITerm SE]]
+      }
+      first {
+        lappend loads [list [lindex $flop 0] [lindex $flop 1] [lindex $flop 6]]
+      }
+    }
   }
 }
 set level 0
@@ -317,6 +456,14 @@ foreach load $loads {
 
 global_connect
 
-puts [format "scan stitch: %d flops in %d chains of %d to %d, %d lockup latches, %d enable buffers in %d levels" \
-  $total $chain_count [expr {$total / $chain_count}] [expr {($total + $chain_count - 1) / $chain_count}] \
+set lengths {}
+foreach chain $chains {
+  lappend lengths [llength $chain]
+}
+set lengths [lsort -integer $lengths]
+puts [format "scan stitch: %d flops in %d chains of %d to %d, %d of them in %d gated synchronizer pairs, %d lockup latches, %d enable buffers in %d levels" \
+  $length_total $chain_count [lindex $lengths 0] [lindex $lengths end] [expr {2 * [llength $pairs]}] [llength $pairs] \
   $lockups $buffers $level]
+foreach chain [lsort -integer [array names heads]] {
+  puts "  chain $chain opens with [llength $heads($chain)] synchronizer stages"
+}

@@ -11,26 +11,67 @@ proc scan_master {db name} {
   return [list [$db findMaster SDF${edge}x${drive}_ASAP7_75t_${vt}] [expr {$complement eq ""}] $vt]
 }
 
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A reset synchronizer's first stage takes the chain through an AND2 of
+# scan_en and its scan input, since the kit has no scan flop with an
+# asynchronous set or reset. Its second stage takes D from the first.
+proc gated_stage {inst} {
+  set driver [driver_of [[$inst findITerm D] getNet]]
+  if {$driver eq ""} {
+    return ""
+  }
+  set gate [$driver getInst]
+  set master [[$gate getMaster] getName]
+  if {[regexp {^AND2x} $master]} {
+    foreach pin {A B} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_en"} {
+        return first
+      }
+    }
+    return ""
+  }
+  if {[regexp {^DFFASRHQN} $master] && [gated_stage $gate] eq "first"} {
+    return second
+  }
+  return ""
+}
+
 # kept flops
-# The clock mux's own flops stay plain so that scan can't stop clk_core, and
-# flops with an asynchronous reset have no scan twin in the kit. Only the
-# reset synchronizers may hold those.
+# The clock mux's own flops stay plain so that scan can't stop clk_core.
+# Flops with an asynchronous set or reset have no scan twin in the kit, so
+# only the gated reset synchronizer stages may hold those.
 set mux_pattern {u_clocks\W+u_core_mux\W}
 set kept_mux 0
-set kept_async {}
+set gated {}
 set swaps {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[regexp $mux_pattern [$inst getName]] && [regexp {^(DFF|SDF)} $name]} {
+    incr kept_mux
+    continue
+  }
   if {[regexp {^DFFASRHQN} $name]} {
-    lappend kept_async [$inst getName]
+    set stage [gated_stage $inst]
+    if {$stage eq ""} {
+      error "[$inst getName] has an asynchronous set or reset and no scan gate on D"
+    }
+    lappend gated "[$inst getName] ($stage stage)"
     continue
   }
   set twin [scan_master $db $name]
   if {$twin eq ""} {
-    continue
-  }
-  if {[regexp $mux_pattern [$inst getName]]} {
-    incr kept_mux
     continue
   }
   lappend swaps [list $inst {*}$twin]
@@ -72,7 +113,7 @@ foreach swap $swaps {
   }
 }
 
-puts "scan swap: [llength $swaps] flops swapped, $kept_mux kept in the clock mux, [llength $kept_async] with asynchronous reset"
-foreach name $kept_async {
-  puts "  asynchronous reset: $name"
+puts "scan swap: [llength $swaps] flops swapped, $kept_mux kept in the clock mux, [llength $gated] scanned through a gate on D"
+foreach name $gated {
+  puts "  gated: $name"
 }
