@@ -10,6 +10,10 @@ CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTER = re.compile(r"^(DFF|SDF|DLL|DHL)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
+GATED_FLOP = re.compile(r"^DFFASRHQNx")
+AND_GATE = re.compile(r"^AND2x")
+OR_GATE = re.compile(r"^OR2x")
+TIE_HIGH = re.compile(r"^TIEHI")
 LOCKUP = re.compile(r"^(DLL|DHL)x")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -228,6 +232,37 @@ def clock_root(netlist, net, cache):
     return cache[start]
 
 
+# gated flops
+
+def scan_gate(netlist, pins, source):
+    """AND2 on the D of a gated first stage, with its data and enable nets."""
+    driver, passed = trace_back(netlist, pins.get("D", ""))
+    if driver is None or driver[0] == "PORT" or passed:
+        return None
+    master, gate_pins = netlist.instances[driver[0]]
+    if not AND_GATE.match(base_of(master)):
+        return None
+    a, b = gate_pins.get("A", ""), gate_pins.get("B", "")
+    if source is not None and trace_back(netlist, a)[0] == source:
+        return driver[0], a, b
+    return driver[0], b, a
+
+
+def held_off(netlist, net):
+    """True where an asynchronous set or reset input is high whenever test_mode is."""
+    if net in ("1'b1", "1'h1"):
+        return True
+    driver, passed = trace_back(netlist, net)
+    if driver is None or driver[0] == "PORT" or passed % 2:
+        return False
+    master, pins = netlist.instances[driver[0]]
+    if TIE_HIGH.match(base_of(master)):
+        return True
+    if not OR_GATE.match(base_of(master)):
+        return False
+    return any(trace_back(netlist, pins.get(pin, "")) == (("PORT", "test_mode"), 0) for pin in ("A", "B"))
+
+
 # chain file
 
 def read_chains(path):
@@ -272,26 +307,49 @@ def check_structure(netlist, chains):
         source = ("PORT", f"scan_in[{chain}]")
         inversions = 0
         previous_root = None
+        first_stage = None
         for position, kind, name, clock in elements:
             if name not in netlist.instances:
                 miss(f"chain {chain} position {position}: no instance {name} in the netlist")
                 source = None
+                first_stage = None
                 continue
             master, pins = netlist.instances[name]
             base = base_of(master)
+            data, into, enable = pins.get("SI", ""), "SI", pins.get("SE", "")
             if kind == "flop":
                 placed[name] += 1
-                if not SCAN_FLOP.match(base):
+
+                # A flop with an asynchronous set or reset is scanned as a
+                # pair: the first stage takes the chain through an AND2 of
+                # scan_en on D, and the second stage takes D from the first.
+                gated = GATED_FLOP.match(base) is not None
+                gate = scan_gate(netlist, pins, source) if gated else None
+                if gate is not None:
+                    data, into, enable = gate[1], f"the scan input of {gate[0]} on D", gate[2]
+                elif gated and first_stage is not None:
+                    data, into, enable = pins.get("D", ""), "D", None
+                elif not SCAN_FLOP.match(base):
                     miss(f"chain {chain} position {position}: {name} is a {master}, not a scan flop")
-                into, out = "SI", "QN"
-                driver, passed = trace_back(netlist, pins.get("SE", ""))
-                if driver != ("PORT", "scan_en") or passed % 2:
-                    miss(f"chain {chain} position {position}: SE of {name} does not come from scan_en")
+                if enable is not None:
+                    driver, passed = trace_back(netlist, enable)
+                    if driver != ("PORT", "scan_en") or passed % 2:
+                        miss(f"chain {chain} position {position}: {'SE' if gate is None else 'the enable input of ' + gate[0]} "
+                             f"of {name} does not come from scan_en")
+                if gated:
+                    for pin in ("SETN", "RESETN"):
+                        if not held_off(netlist, pins.get(pin, "")):
+                            miss(f"chain {chain} position {position}: {pin} of {name} is not held off in test mode")
+                first_stage = name if gate is not None else None
             else:
                 if not LOCKUP.match(base):
                     miss(f"chain {chain} position {position}: {name} is a {master}, not a lockup latch")
-                into, out = "D", "Q"
-            driver, passed = trace_back(netlist, pins.get(into, ""))
+                data, into = pins.get("D", ""), "D"
+                if first_stage is not None:
+                    miss(f"chain {chain} position {position}: lockup {name} parts {first_stage} from its second stage")
+                first_stage = None
+            out = "QN" if kind == "flop" else "Q"
+            driver, passed = trace_back(netlist, data)
             if source is not None and driver != source:
                 found = "nothing" if driver is None else f"{driver[0]} {driver[1]}"
                 miss(f"chain {chain} position {position}: {into} of {name} is driven by {found}, not {source[0]} {source[1]}")
@@ -305,6 +363,8 @@ def check_structure(netlist, chains):
                 miss(f"chain {chain} position {position}: lockup {name} is not on the launching flop's clock")
             previous_root = root
             source = (name, out)
+        if first_stage is not None:
+            miss(f"chain {chain} ends on {first_stage}, the first stage of a synchronizer")
         driver, passed = trace_back(netlist, f"scan_out[{chain}]")
         if source is not None and driver != source:
             found = "nothing" if driver is None else f"{driver[0]} {driver[1]}"
