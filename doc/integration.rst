@@ -1,146 +1,546 @@
 Babaxa-XCH integration notes
 ============================
 
-Babaxa-XCH (level ``xch``) is placed with its east edge against the link layer
-and its west edge against the fabric, with the clock and ring pins at the
-southwest corner next to the PLLs. Its core is planned at 210 x 420 um, long
-side north to south, and is set from the first synthesis. Port behaviour is
-specified in *Babaxa-XCH interface*.
+Babaxa-XCH is delivered as the flat hard block ``xch``, with a die of
+214.272 x 423.360 um and its long side running north to south. It is placed
+with its east edge facing the link layer and its west edge facing the fabric,
+and its clock, reset, ring and test pins lie at the west end of the south
+edge. The behaviour of every port is specified in
+*Babaxa-XCH interface*. These notes give what the chip must supply, where the
+pins are, how the block is timed, and the sequences that the system software
+and the neighbouring blocks must follow.
 
-Pins
-----
+The block is not signed off. Figures below name the run that produced them.
+Runs ``r5`` and ``r7`` share one routed block and clock tree, and run ``r7``
+differs only in its timing ECO.
 
-==================  =====  =========================================================
-side                pins   order
-==================  =====  =========================================================
-east                2,192  links 0 to 3 from north to south, each in its own quarter
-                           of the edge with its receive and transmit pins interleaved
-west                1,030  fabric in and fabric out
-south               101    ring nearest the corner, ``frame_sync`` and the test pins
-                           beside it
-southwest corner    6      ``clk_a``, ``clk_b``, ``clk_ring``, ``clk_scan``,
-                           ``core_rst_n``, ``ring_rst_n``
-==================  =====  =========================================================
+Exchange with the chip
+----------------------
 
-Signal pins are on M4 and M6 and are placed by script, and their exact
-positions are given in the LEF. Every data port is registered within a few
-microns of its pin. The supply pins are on M9.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - the chip provides
+     - requirement
+   * - ``clk_a``, ``clk_b``
+     - the full-rate (888.9 ps) and compatibility-rate (1142.8 ps) clocks, asynchronous to each other, both running whenever a reset is asserted
+   * - ``clk_ring``
+     - the 10 ns ring clock, shared with the ring controller and the other ring nodes
+   * - ``clk_scan``
+     - the 10 ns tester clock, used only in test mode
+   * - link layer
+     - four links clocked from the same PLL as clk_core at the block's rate, with its port registers clocked at the block's mean port-register arrival, meeting 40% of the period at the pins
+   * - fabric endpoints
+     - one AXI4-Stream source and one sink on the same clock, meeting 50% of the period at the pins, and stalling within the budget below
+   * - ``frame_sync``
+     - a one-cycle pulse on clk_core, reaching every engine of the system in the same cycle
+   * - ring controller
+     - the ring words, including CONFIG, schedule loads and commands, sent one command at a time
+   * - resets
+     - ``core_rst_n`` shared with the link layer and the fabric endpoints, and ``ring_rst_n``, sequenced as below
+   * - supply
+     - VDD and VSS from the bumps over the block, on the block's M9 pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - the block provides
+     - function
+   * - four links
+     - one 256-bit flit with a 16-bit sideband in each direction per link and cycle, with credit return
+   * - fabric port pair
+     - 512-bit AXI4-Stream in and out
+   * - ring node
+     - forwarding of other nodes' words with one cycle of latency, and the block's own registers
+   * - test access
+     - 16 scan chains on clk_scan
+   * - timing and layout views
+     - written from the final layout (section Hand-off views)
+
+Pin map
+-------
+
+Signal pins lie on the die edge, and the router uses M1 to M7 for signals
+inside the block. The pin script places them from the outline, so their
+positions follow from the core (2.16 to 212.112 um west to east, 2.16 to
+421.200 um south to north). Exact positions are in the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 60
+
+   * - edge
+     - pins
+     - layers
+     - contents
+   * - east
+     - 2,192
+     - M4, M6
+     - links 0 to 3, 548 pins each
+   * - west
+     - 1,030
+     - M4, M6
+     - fabric in and fabric out
+   * - south, west end
+     - 107
+     - M5
+     - 6 clock and reset pins, then 101 ring, frame and test pins
+   * - top
+     - 2
+     - M9
+     - VDD and VSS
+
+East and west pins alternate between M4 and M6, about one pin every 0.19 um
+on the east edge and every 0.41 um on the west edge.
+
+East edge
+~~~~~~~~~
+
+The links follow the link layer's order, link 0 at the north end. Each link
+holds one quarter of the core height.
+
+======  ==================
+link    span (um, south to north)
+======  ==================
+0       316.44 to 421.20
+1       211.68 to 316.44
+2       106.92 to 211.68
+3       2.16 to 106.92
+======  ==================
+
+Within its quarter each link runs from its control pins at the south end to
+bit 255 of the flits at the north end. Every receive pin sits beside the
+transmit pin of the same bit. The ``linkN_tx_*`` pins are on M4 and the
+``linkN_rx_*`` pins on M6.
+
+==============  ==========================================================
+position        pins, south to north
+==============  ==========================================================
+south end       ``tx_credit``, ``rx_credit``, ``tx_valid``, ``rx_valid``
+then            ``tx_side[0]``, ``rx_side[0]`` up to ``tx_side[15]``, ``rx_side[15]``
+then            ``tx_flit[0]``, ``rx_flit[0]`` up to ``tx_flit[255]``, ``rx_flit[255]``
+==============  ==========================================================
+
+West edge
+~~~~~~~~~
+
+The fabric pins cover the whole core height. ``fab_out_*`` pins are on M4 and
+``fab_in_*`` pins on M6, and each bit of the two streams sits side by side.
+
+==============  ==========================================================
+position        pins, south to north
+==============  ==========================================================
+south end       ``fab_out_tready``, ``fab_in_tready``, ``fab_out_tlast``, ``fab_in_tlast``, ``fab_out_tvalid``, ``fab_in_tvalid``
+then            ``fab_out_tdata[0]``, ``fab_in_tdata[0]`` up to ``fab_out_tdata[511]``, ``fab_in_tdata[511]``
+==============  ==========================================================
+
+South edge
+~~~~~~~~~~
+
+Every south pin is on M5, west end first. The clock and reset pins take a
+2 um pitch to leave room for wide clock wires, and the others 0.5 um.
+
+=====================  ==================================================================
+x (um)                 pins, west to east
+=====================  ==================================================================
+about 5 to 15          ``clk_a``, ``clk_b``, ``clk_scan``, ``clk_ring``, ``core_rst_n``, ``ring_rst_n``
+about 16.4 to 48       ``ring_in_data[0]``, ``ring_out_data[0]`` up to ``ring_in_data[31]``, ``ring_out_data[31]``
+about 48.4 to 50.4     ``ring_in_valid``, ``ring_out_valid``, ``frame_sync``, ``test_mode``, ``scan_en``
+about 50.9 to 66.4     ``scan_in[0]``, ``scan_out[0]`` up to ``scan_in[15]``, ``scan_out[15]``
+=====================  ==================================================================
+
+Supply pins
+~~~~~~~~~~~
+
+The supply mesh has M8 and M9 straps 1.6 um wide. The M9 straps run north to
+south over the whole core height and are the block's VDD and VSS pins. VDD and
+VSS alternate, each rail repeating every 5.2 um. Run ``r5`` found 40 VDD and
+41 VSS pin shapes on M9. The block draws no supply ring. M8 and M9 carry the
+block's mesh, and the LEF abstract blocks every layer that the block uses, so
+no chip wiring passes over it.
 
 Clocks
 ------
 
-==============  =============================  =========  =============================
-pin             driven by                      period     use
-==============  =============================  =========  =============================
-``clk_a``       PLL A                          888.9 ps   clk_core in ``full``
-``clk_b``       PLL B, asynchronous to clk_a   1142.8 ps  clk_core in ``compat``
-``clk_ring``    ring clock                     10 ns      ring node and registers
-``clk_scan``    tester                         10 ns      every flop in ``shift``
-==============  =============================  =========  =============================
+================  =============  ===========================  ==============================
+pin               period         source                       clocks
+================  =============  ===========================  ==============================
+``clk_a``         888.9 ps       PLL A                        clk_core in ``full``
+``clk_b``         1142.8 ps      PLL B, asynchronous          clk_core in ``compat``
+``clk_ring``      10 ns          ring clock                   ring node and registers
+``clk_scan``      10 ns          tester                       every flop in ``shift``
+================  =============  ===========================  ==============================
 
-clk_core is made inside the block by a glitch-free mux and is not brought out.
-Its insertion from the corner pins to every sink is at most 350 ps, and the
-link layer matches that figure on its side. Every clk_core port is timed
-against the mean arrival of clk_core at the port registers. The link layer and
-the fabric must therefore run at the block's rate from the same PLL, with
-their own insertion matched, and must meet 40% (links) and 50% (fabric) of the
-period as the block does. ``frame_sync`` is synchronous to clk_core.
+clk_core is selected inside the block from clk_a or clk_b by a glitch-free
+mux in the southwest corner and is not brought out. After a power-on reset it
+runs from clk_a. In test mode both clk_core and the ring clock come from
+clk_scan. The constraints derate cells and nets by 5% early and late (the
+SRAMs by 10%), and give a setup uncertainty of 27 ps on clk_a, 34 ps on clk_b
+and 300 ps on clk_ring and clk_scan, with 8 ps of hold uncertainty.
 
-Both PLLs must run while the resets are held low at power-on. The mux's enable
-flops clear on the falling edges of their own clocks, so a clk_b that is
-stopped through power-on leaves clk_core unknown in simulation and can hold the
-mux on the dead clock in silicon (seen in the four-state run with clk_b held
-low).
+The mux's enable flops take their value on falling edges of their own clock,
+so both PLLs must toggle while the resets are held at power-on. In run
+``xprop`` with clk_b held low through the power-on reset, clk_core was
+unknown at every edge after the release.
 
-Slots and frames
-----------------
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
 
-Each entry of the schedule has one access edge. A flit that the entry receives
-must be presented in the cycle that ends two edges before it, and the entry's
-transmits leave two edges after it. These offsets and the relay delay of
-6 cycles plus padding are given in *Babaxa-XCH interface*, section Slot timing,
-and the schedule compiler uses them.
+The link layer matches the block's clk_core insertion, so that both sides of
+each link are clocked together. The insertion limit is 350 ps at SS with the
+late derate, in both rate modes. The figures below are those of run ``r5``'s
+final layout, measured on its final extraction. Run ``r5``'s record states
+that its clock check read the same as run ``r4``'s, whose table per corner is
+given here, and run ``r7`` kept the tree and read the same at SS and FF. The
+figures of the final layout will replace them.
 
-Every received flit is checked against the entry that this engine issued
-``rx_lag`` entries earlier (CONFIG, 0 to 15). ``rx_lag`` is the link latency
-plus 4, with the latency counted in clk_core cycles from the edge that loads
-the sender's transmit port register to the edge that loads this block's
-receive port register.
+Insertion is the latest arrival of the rising edge over all clk_core sinks,
+from the clock pins and through the mux, with the constraints' derates. Skew
+is the spread over every sink, SRAM clock pins included. Port skew is the
+largest distance of a port register's clock arrival from the mean arrival
+over all port registers, as read by the sign-off clocks check.
 
-Aligning the engines is the system's task. Every engine of a system runs
-schedules of the same frame length. The system sends a start command to every
-engine, waits until every engine's status shows it armed, and then gives one
-``frame_sync`` pulse that reaches all chips in the same clk_core cycle. Each
-engine begins the frame named by its command at that pulse, and a pulse has no
-effect on an engine that is not armed. A misaligned engine is seen as a
-receive mismatch (code 13) at its neighbours.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 14 12 22 18
+
+   * - mode
+     - corner
+     - insertion (ps)
+     - earliest sink (ps)
+     - skew (ps)
+     - port skew (ps)
+     - run
+   * - full
+     - SS
+     - 392.5
+     - 261.2
+     - 131.3
+     - 61.9, mean arrival 323.8
+     - r5 (r7 the same)
+   * - full
+     - TT
+     - 330.2
+     - 209.9
+     - 120.3
+     - 58.7
+     - r5
+   * - full
+     - FF
+     - 299.1
+     - 183.8
+     - 115.3
+     - 57.5
+     - r5 (r7 the same skew)
+   * - compat
+     - SS
+     - 390.2
+     - 258.9
+     - 131.3
+     - 61.9
+     - r5
+   * - compat
+     - TT
+     - 328.4
+     - 208.1
+     - 120.3
+     - over 57.1 at 16 registers, not recorded
+     - r5
+   * - compat
+     - FF
+     - 297.6
+     - 182.3
+     - 115.3
+     - over 57.1 at 8 registers, not recorded
+     - r5
+   * - limit
+     -
+     - 350 at SS
+     -
+     - 80
+     - 44.4 full, 57.1 compat
+     -
+
+All three figures miss their limits on this layout. The latest sink is a
+fabric-out register and the earliest a bank register. The mean arrival at the
+port registers is recorded only for full SS.
+
+Port timing
+-----------
+
+Each clocked port has a budget outside the block, counted from the mean
+arrival of its clock at the block's port registers. An input may arrive at
+its pin up to the budget after that clock edge, and an output is at its pin
+early enough to leave the budget before the next edge. Minimum input and
+output delays are zero, so the neighbour's hold is met with its own clock
+arriving at the mean. Every data port is registered within a few microns of
+its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 14 14 14
+
+   * - interface
+     - ports
+     - clock
+     - ``full`` 888.9 ps
+     - ``compat`` 1142.8 ps
+     - ``shift`` 10 ns
+   * - links
+     - ``linkN_*``
+     - clk_core
+     - 355.6 ps (40%)
+     - 457.1 ps (40%)
+     - 4.0 ns (40%)
+   * - fabric
+     - ``fab_in_*``, ``fab_out_*``
+     - clk_core
+     - 444.5 ps (50%)
+     - 571.4 ps (50%)
+     - 4.0 ns (40%)
+   * - frame sync
+     - ``frame_sync``
+     - clk_core
+     - 355.6 ps (40%)
+     - 457.1 ps (40%)
+     - 4.0 ns (40%)
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - clk_core
+     - 355.6 ps (40%)
+     - 457.1 ps (40%)
+     - 4.0 ns (40%)
+   * - ring
+     - ``ring_*``
+     - clk_ring, clk_scan in ``shift``
+     - 4.5 ns
+     - 4.5 ns
+     - 4.5 ns
+
+The constraints model every input as driven by a BUFx2 cell and every output
+as loaded by 4 fF. The reset pins have no clocked budget. Inside the block a
+raw reset reaches its synchronizers within one clk_core period, and
+``core_rst_n`` gates the valid, ready and credit outputs within two clk_core
+periods, which includes the output's own budget. ``ring_rst_n`` gates
+``ring_out_valid`` within one ring period in the same way.
+
+Sign-off timing on run ``r7`` met every setup and hold check in all three
+modes, with setup +2.5 ps at full SS (``scan_in[12]`` into a ring register)
+and hold +5.6 ps at FF (one SRAM's write data). Run ``r5`` missed setup by
+11.2 ps and hold by 3.8 ps.
+
+Frames and alignment
+--------------------
+
+Every engine of a system runs schedules of the same frame length, and their
+frames must begin in the same clk_core cycle. The system aligns them in three
+steps:
+
+#. Send every engine a start command naming the same frame number.
+#. Read STATUS0 of every engine until each shows the sequencer armed.
+#. Give one ``frame_sync`` pulse that reaches every engine in the same cycle.
+
+An engine that is not armed ignores the pulse. Each received flit carries the
+sender's frame bit and slot in its sideband, and the receiving engine
+compares them with the entry that it issued ``rx_lag`` entries earlier.
+``rx_lag`` is written in CONFIG as the link's latency plus 4, counted in
+clk_core cycles from the edge that loads the sender's transmit port register
+to the edge that loads the receiver's receive port register. An engine that
+starts a frame early or late, or with another frame number, therefore
+receives flits whose sideband does not match, and its frame stops with a
+receive mismatch (code 13). Only a core reset clears that stop.
+
+The first frame after a start receives nothing in its first ``rx_lag``
+entries, and the last frame before a stop transmits nothing in its last
+``rx_lag`` entries. The schedule compiler places these frames.
 
 Credits
 -------
 
-The credit loop of each link is reset as one unit.
+Each link's credit loop is reset as one unit with ``core_rst_n``. The
+initial credit in CONFIG is at most the number of places in the link layer's
+transmit buffer, and the link layer never returns more credits than it was
+given. The link layer presents a flit only in a cycle where the schedule has
+a receive on that link, since an unexpected flit stops the frame (code 14).
 
-* The initial transmit credit is held in CONFIG, which keeps its value across a
-  core reset and is written only while the core is in reset or stopped.
-* The link layer's credit state is reset by ``core_rst_n``, together with the
-  block's credit counters.
-* Neither side sends a flit or a credit in the first 16 clk_core cycles after
-  ``core_rst_n`` rises.
-* The link layer never returns more credits than it was given, and presents a
-  flit only in a cycle where the schedule has a receive on that link.
+Resets
+------
 
-Fabric streams
---------------
+Both resets are active low and asserted asynchronously. Each is released
+through a two-flop synchronizer in its own domain and another in the other
+domain, and holding both low together is a power-on reset.
 
-The block takes fabric-in beats only while its sequencer is armed or running,
-and fills its FIFO before the frame starts. During a frame the fabric supplies
-one beat per slot that reads one. It may withhold a beat in up to four cycles,
-and each slot without a fabric-in beat earns one cycle back. On fabric-out the
-fabric may hold ``fab_out_tready`` low for up to four cycles. A longer stall
-on either side stops the frame before any beat is lost. The exact budget is
-given in *Babaxa-XCH interface*, section Fabric ports.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-The fabric endpoints are reset with ``core_rst_n``. After a core reset both
-streams restart at the first beat of a frame, and every fabric-in beat must
-carry the tlast that its entry expects.
+   * - reset
+     - effect
+   * - power-on (both low)
+     - everything that the two resets do alone, and the rate returns to full with clk_core restarting on clk_a
+   * - ``core_rst_n`` alone
+     - abandons the frame, stops the sequencer at frame 0 with buffer 0 active and no error, empties the relay buffers and fabric FIFOs, and loads every credit counter from CONFIG. The schedules, the bank contents, the rate and CONFIG are kept. While it is low the valid, ready and credit outputs are low and nothing is taken from the ports.
+   * - ``ring_rst_n`` alone
+     - resets the ring node and every ring register, CONFIG included, while the core runs on. A command still on the ring side is lost, and a command already passed to the core executes once. While it is low ``ring_out_valid`` is low and no ring word is taken.
 
-Rate change
+The link layer and the fabric endpoints are reset with ``core_rst_n``. The
+power-on sequence is:
+
+#. Hold both resets low with clk_a, clk_b and clk_ring running.
+#. Release ``ring_rst_n``, then read STATUS0 until its busy bit clears.
+#. Write CONFIG with the initial credit and ``rx_lag``.
+#. Release ``core_rst_n``. For the first 16 clk_core cycles after it rises,
+   the block takes no flit, beat or ring command, and neither the block nor
+   the link layer nor the fabric sends a flit, beat or credit. The RTL holds
+   its internal core reset for 16 clk_core cycles after the two-flop
+   synchronizer releases it.
+#. Wait for busy to clear, load the schedule with write entry commands, and
+   start the frames as above.
+
+The interface gives no minimum length for the power-on reset. Run ``xprop``
+held both resets for 50 ns with every clock running. A ring reset alone
+clears CONFIG, so CONFIG is written again before the next core reset, and a
+new initial credit takes effect only at a core reset.
+
+Rate switch
 -----------
 
-The rate is changed only with every port idle, in these steps:
+The rate is changed by a ring write of the rate command at a frame boundary,
+with every port idle. The block refuses the command, and sets the refused
+flag in STATUS0, unless the sequencer is stopped without error and not armed,
+its frame counter equals the command's frame, no issued entry is still in
+flight, the fabric-out FIFO is empty and every credit counter is back at its
+initial value.
 
-#. Send every engine a stop naming one frame, and wait until each shows the
-   sequencer stopped with that frame counter.
+#. Send every engine a stop naming the same frame, and read STATUS0 until
+   each shows the sequencer stopped with that frame number.
 #. Let the fabric take every fabric-out beat and the link layer return every
    credit.
-#. Send the rate command naming the same frame and the new rate. Check that it
-   was not refused, and wait until the status shows the new rate and no switch
-   in progress.
+#. Write CMD with the rate command, the stopped frame number and the new
+   rate. Read STATUS0 until busy clears, and check that the command was not
+   refused.
+#. Read STATUS0 until the rate bit shows the new rate and the switch is no
+   longer in progress (64 clk_core cycles, during which another rate command
+   is refused).
 #. Move the link layer and the fabric to the new rate.
-#. Start every engine on a common ``frame_sync`` pulse, as above.
+#. Start every engine again on one ``frame_sync`` pulse.
 
-Power and IR
-------------
+During the switch the old clock stops on its falling edge and the new one
+starts on its own. In the RTL simulation (run ``rate_switch``, 1,000 seeds of
+20 switches) clk_core stayed low for 1.8 to 3.4 ns at each switch, the
+shortest high and low phase was 444.45 ps against the 444.4 ps limit, and no
+flit or beat was lost or repeated. That simulation uses zero-delay cells and
+ideal clocks with a 50% duty cycle, so the clock tree's duty-cycle distortion
+and the synchronizers' settling are not in these figures.
 
-IR drop is analysed with the supply at the chip's bump sites over the block,
-50 um apart for each rail, each spread over a 16 um pad on M9. The whole
-2.5% limit is used by this flat block. The level above must add its own drop
-from the bumps to the block's M9 pins on top of it.
+Fabric stalls
+-------------
+
+The fabric-in FIFO fills before the frame starts, since ``fab_in_tready``
+rises only once the sequencer is armed. During a frame the fabric may
+withhold a beat in up to four cycles in all. Each slot that takes no fabric-in
+beat restores one cycle of that allowance, up to a full FIFO, and a fifth
+missing cycle stops the frame (code 9). The fabric-out sink may hold
+``fab_out_tready`` low for up to four cycles, and a fifth stops the frame
+(code 11). Beats already taken are delivered in order in both cases. After a
+core reset both streams begin again at the first beat of a frame, and every
+fabric-in beat carries the tlast that its entry expects.
+
+Test
+----
+
+================================  ===============================================================
+pin                               use
+================================  ===============================================================
+``test_mode``                     static, selects clk_scan for clk_core and the ring clock, forces both rate enables low and bypasses the reset synchronizers
+``scan_en``                       shift enable, held low outside shift
+``scan_in[15:0]``                 chain inputs, timed on clk_scan
+``scan_out[15:0]``                chain outputs, timed on clk_scan
+``clk_scan``                      10 ns tester clock
+================================  ===============================================================
+
+The scan flops form 16 chains, which start and end at the south test pins,
+with a lockup latch where a chain passes from the ring tree to the core tree.
+The clock mux's own flops are outside the chains by design. In run ``r5``
+the chains held 1,421 to 1,422 flops each, and every chain shifted its
+pattern in a simulation of the routed netlist. Six flops of the reset and
+power-on synchronizers are outside the chains, since the kit has no scan flop
+with asynchronous set and reset, so they can be neither loaded nor observed.
+The flow writes the order of each chain to a chain file, which is not among
+the hand-off views.
+
+Supply and IR
+-------------
+
+The IR analysis assumes that the chip supplies the block from its bump sites
+over the block, at a 50 um pitch for each rail, each bump spread over a 16 um
+pad on M9. The block's limit of 2.5% per rail is used entirely by this flat
+level, so the chip adds its own drop from the bumps to the M9 pins on top.
+
+=======================  =====================  =======  =====
+figure                   result                 limit    run
+=======================  =====================  =======  =====
+static IR drop, VDD      0.40%                  2.5%     r5
+static IR drop, VSS      0.41%                  2.5%     r5
+power at full rate       207.2 mW               none     r5
+=======================  =====================  =======  =====
+
+The power figure is that of the sign-off power check at the full rate, with
+the activity of the workload bench, recorded as ``power_mw``. The sign-off
+configuration sets the SRAMs at 128 mW at the full rate (8 x 12, 2 x 6 and
+4 x 5 mW).
 
 Hand-off views
 --------------
 
-These views are planned and are built by the Makefile from the final layout.
+``make views`` writes the views from the final layout. They are not
+committed, and the last set was written from run ``r4``'s layout, not from
+run ``r5``'s or ``r7``'s.
 
-===========  =======================================================
-view         contents
-===========  =======================================================
-GDS          full layout, standard cells and macros merged
-LEF          abstract with pins, supply pins on M9, and obstructions
-Liberty      timing model for each mode and corner
-netlist      Verilog netlist with scan chains
-SPEF         parasitics for each corner
-SDC          constraints for each mode (``full``, ``compat``, ``shift``)
-===========  =======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-The record of the rate-switch simulation is handed over with the views.
+   * - view
+     - use
+   * - LEF abstract
+     - placement and chip routing: pins, the M9 supply pins and obstructions over every occupied layer
+   * - Liberty, ``full``
+     - timing at the full rate, one model each at SS, TT and FF
+   * - Liberty, ``compat``
+     - timing at the compatibility rate, one model each at SS, TT and FF
+   * - SDC ``full``, ``compat``, ``shift``
+     - the block's constraints for each mode
+   * - netlist
+     - the routed netlist with the scan chains
+   * - SPEF
+     - the final extraction, copied for each corner since the kit has one set of extraction rules
+   * - GDS
+     - the full layout with the standard cells and macros merged
+
+Each Liberty model is written in a session with only its corner's libraries
+and from constraints that leave the clock ports undriven, so the chip's own
+clock driver is not counted twice. No Liberty model is written for
+``shift``, and the test ports' shift timing is given by the ``shift``
+constraints only.
+
+Not checked
+-----------
+
+- The block is not signed off. The whole sign-off run on run ``r5``'s layout
+  ended with SIGNOFF FAIL, and run ``r7``'s layout has had only partial runs.
+- The clk_core insertion, the skew and the port skew above miss their limits.
+- The hand-off views were not written from run ``r5``'s or ``r7``'s layout,
+  and the sign-off command does not compare them, since none is committed.
+- Every SRAM timing figure rests on typical-only macro views with twice the
+  cells' derate.
+- The rate switch was simulated at RTL only, with zero-delay cells and ideal
+  clocks.
+- Scan capture with ``scan_en`` low was never simulated, and six synchronizer
+  flops are outside the chains.
+- The IR figure is static only. Drop from the bumps to the M9 pins, and the
+  bump plan itself, belong to the chip.
+- Sign-off DRC ran on 190 of the die's 946 windows (run ``r7``), and 14
+  rules that stock blocks break too were not judged.
