@@ -52,7 +52,8 @@ proc clock_root {net} {
 
 # A flop that takes data from another clock's register within a few gates is
 # a receiver of a crossing, such as a synchronizer's first stage. No chain
-# may end on one, since its output would reach the scan output directly.
+# may end on one, and no run of one clock before a lockup latch, since its
+# output would reach the scan output or the latch directly.
 proc crosses_in {flop} {
   set domain [clock_root [[$flop findITerm CLK] getNet]]
   set nets [list [[$flop findITerm D] getNet]]
@@ -98,6 +99,41 @@ proc from_port {net} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
+}
+
+# A synchronizer's first stage receives a crossing and feeds a single
+# register's D through buffers and inverters, and nothing else.
+proc first_stage {flop} {
+  if {![crosses_in $flop]} {
+    return 0
+  }
+  set registers 0
+  set nets [list [[$flop findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        incr registers
+      } else {
+        return 0
+      }
+    }
+  }
+  return [expr {$registers == 1}]
 }
 
 proc location {inst} {
@@ -286,28 +322,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {$start + $length - [llength $head]}]
   set strip [lrange $flops $start [expr {$end - 1}]]
   set start $end
-  set order {}
+  set order $head
   foreach entry [domain_order $strip $test_x] {
     set members [lsort -integer -index 0 [lindex $entry 2]]
     set half [expr {([llength $members] + 1) / 2}]
-    lappend order {*}[lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
-    lappend order {*}[lsort -integer -decreasing -index 1 [lrange $members $half end]]
-  }
+    set segment [concat [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
 
-  # Hands the end of the chain to the nearest flop of the last domain that
-  # receives no crossing.
-  set last [expr {[llength $order] - 1}]
-  set tail_domain [lindex $order $last 3]
-  for {set i $last} {$i >= 0 && [lindex $order $i 3] eq $tail_domain} {incr i -1} {
-    if {![crosses_in [lindex $order $i 2]]} {
-      break
+    # Hands the end of each domain's run, which feeds a lockup latch or the
+    # scan output, to its nearest flop that receives no crossing, or else to
+    # its nearest flop that is not a synchronizer's first stage.
+    set last ""
+    foreach test {crosses_in first_stage} {
+      for {set i [expr {[llength $segment] - 1}]} {$i >= 0} {incr i -1} {
+        if {![$test [lindex $segment $i 2]]} {
+          set last $i
+          break
+        }
+      }
+      if {$last ne ""} {
+        break
+      }
     }
+    if {$last eq ""} {
+      error "chain $chain has no flop of [lindex $entry 1] to end its run on"
+    }
+    lappend order {*}[lreplace $segment $last $last] [lindex $segment $last]
   }
-  if {$i < 0 || [lindex $order $i 3] ne $tail_domain} {
-    error "chain $chain has no flop to end on"
-  }
-  set tail [lindex $order $i]
-  set order [concat $head [lreplace $order $i $i] [list $tail]]
   lappend chains $order
 }
 if {$start != $total} {
