@@ -25,14 +25,17 @@ twice on a link fails the run, as does a frame that stops with an error code.
 Runs
 ----
 
-The runs were made at commit 9b2fd4b, whose RTL, kit cell models, testbench
-and check are those of the RTL freeze (commit 3d64369). Each seed ran on one
-thread in a folder of its own::
+The runs were made twice, at commit 9b2fd4b (the RTL of the freeze, commit
+3d64369) and at commit d102a48 (RTL commit 04b4f40, whose reset
+synchronizers take a scan path). The kit cell models, testbench and check are
+the same in both. Each seed ran on one thread in a folder of its own::
 
   make rate-switch RATE_SWITCH_SEED=N RATE_SWITCH_DIR=BUILD/seed_N
 
-Seeds 1 to 100 ran one after another, and seeds 101 to 1000 four at a time.
-A seed takes under a second. Every seed passed. The seed-1 log ends::
+At 3d64369 seeds 1 to 100 ran one after another and seeds 101 to 1000 four
+at a time, and at 04b4f40 all 1,000 seeds ran four at a time. A seed takes
+under a second. Every seed passed on both, and every figure below is the same
+on both RTL commits. The seed-1 log ends::
 
   rate switch: shortest high phase 444.45 ps at 4196377.35 ps, shortest low phase 444.45 ps at 4198599.60 ps, limit 444.4 ps
   rate switch: 27397 high and 27397 low phases, 0 unknown
@@ -105,6 +108,7 @@ fabric-in FIFO at the end of every seed and are not delivered, as specified
 Bad inputs
 ----------
 
+Both bad inputs were run on both RTL commits, with the same reports.
 ``tests/rate_switch/bad_phase.sh`` adds a 100 ps pulse to the testbench's
 copy of clk_core at the first switch. The check failed as it should::
 
