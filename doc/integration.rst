@@ -466,8 +466,12 @@ with a lockup latch where a chain passes from the ring tree to the core tree.
 The clock mux's own flops are outside the chains by design. In run ``r5``
 the chains held 1,421 to 1,422 flops each, and every chain shifted its
 pattern in a simulation of the routed netlist. Six flops of the reset and
-power-on synchronizers are outside the chains, since the kit has no scan flop
-with asynchronous set and reset, so they can be neither loaded nor observed.
+power-on synchronizers are outside the chains on that layout, since the kit
+has no scan flop with asynchronous set and reset, so they can be neither
+loaded nor observed. From RTL commit 04b4f40 each synchronizer pair shifts as
+a scan cell of its own, and on the placed netlist of that commit every
+register but the clock mux's own is in a chain, with 16 chains of 1,421 to
+1,422 flops (run ``scan_shift``). No layout of that RTL has been routed.
 The flow writes the order of each chain to a chain file, which is not among
 the hand-off views.
 
@@ -538,8 +542,9 @@ Not checked
   cells' derate.
 - The rate switch was simulated at RTL only, with zero-delay cells and ideal
   clocks.
-- Scan capture with ``scan_en`` low was never simulated, and six synchronizer
-  flops are outside the chains.
+- Scan capture with ``scan_en`` low was never simulated. On run ``r5``'s
+  layout six synchronizer flops are outside the chains, and the RTL that
+  brings them in has been placed but not routed.
 - The IR figure is static only. Drop from the bumps to the M9 pins, and the
   bump plan itself, belong to the chip.
 - Sign-off DRC ran on 190 of the die's 946 windows (run ``r7``), and 14
