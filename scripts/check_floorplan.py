@@ -264,7 +264,9 @@ def check_chains(design, path, settings):
     if max(lengths) - min(lengths) > 10:
         miss(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than 10")
     components = design["components"]
-    scan_flops = {name for name, (master, _) in components.items() if master.startswith("SDF")}
+    # the reset synchronizers' flops are scanned through a gate on D
+    scan_flops = {name for name, (master, _) in components.items()
+                  if master.startswith("SDF") or master.startswith("DFFASRHQN") and not re.search(r"u_clocks\W+u_core_mux\W", name)}
     stitched = [instance for c in chains for _, kind, instance in chains[c] if kind == "flop"]
     if len(stitched) != len(set(stitched)) or set(stitched) != scan_flops:
         miss(f"{len(scan_flops)} scan flops in the layout, {len(set(stitched))} in the chains")
@@ -296,7 +298,12 @@ def check_chains(design, path, settings):
         net = net_of.get(("PIN", f"scan_in[{c}]"))
         for _, kind, instance in chains[c]:
             into, out = ("SI", "QN") if kind == "flop" else ("D", "Q")
-            if net is None or not reaches(net, (instance, into)):
+            targets = [(instance, into)]
+            if components.get(instance, ("",))[0].startswith("DFFASRHQN"):
+                gates = [inst for inst, pin in loads[net_of.get((instance, "D"))]
+                         if pin == "Y" and components.get(inst, ("",))[0].startswith("AND2")]
+                targets = [(gate, pin) for gate in gates for pin in ("A", "B")] or [(instance, "D")]
+            if net is None or not any(reaches(net, target) for target in targets):
                 broken += 1
                 miss(f"chain {c} does not reach {instance}")
                 break
