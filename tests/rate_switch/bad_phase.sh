@@ -3,10 +3,11 @@
 # copy of clk_core, and expects the checker to report the short phase and fail.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-run=build/rate_switch/bad_phase
+run=${BUILD:-build}/rate_switch/bad_phase
+mkdir -p "$run"
 
 status=0
-make --no-print-directory -f tools/sim.mk rate-switch RATE_SWITCH_DIR=$run RATE_SWITCH_ARGS=+bad_phase > $run.log 2>&1 || status=$?
+make --no-print-directory -f tools/sim.mk rate-switch BUILD=${BUILD:-build} RATE_SWITCH_DIR=$run RATE_SWITCH_ARGS=+bad_phase > $run.log 2>&1 || status=$?
 cat $run.log
 
 failed=0
