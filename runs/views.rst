@@ -1,0 +1,142 @@
+Hand-off views of the baseline layout at 9b2fd4b
+=================================================
+
+``make views`` wrote the hand-off views from the final layout of the baseline
+build of commit 9b2fd4b (RTL 3d64369), whose final report equals run ``r7``'s
+(full SS setup -5.5 ps, FF hold +2.2 ps in every mode). The first line of the
+abstract and of each timing model names this run as ``base-9b2fd4b`` with the
+checksum of its final database (``6_final.odb`` sha256 0a458b8057ff9045).
+The views were written in a copy of the build folder, one mode and corner a
+session, one thread a session, four sessions at a time.
+
+Commits 04b4f40 and bedc8ab came after the baseline and change the RTL and
+the scan scripts, so ``make views`` on the copy would have synthesized and
+placed the block again. Make was therefore given the final database, DEF,
+netlist, parasitics and GDS as old files (``-o``), and the build folder in the
+environment, so that the stages' stamps did not change. No flow stage ran.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - size
+   * - abstract
+     - ``xch.lef``
+     - 557,800 bytes
+   * - timing models
+     - ``xch_{full,compat,shift}_{SS,TT,FF}.lib``
+     - 8,419,579 to 8,868,013 bytes each, 78,118,759 bytes together (about 2 MB each when compressed)
+
+The nine models together exceed the 20 MB that the repository can take, and
+each exceeds the 5 MB limit on one file, so neither they nor the abstract are
+committed and ``signoff/xch.toml`` names no ``[[rebuilt]]`` view yet.
+``make views-commit`` copies the abstract and the models to ``views/`` and
+stops on any file over 5 MB. Each model holds setup and hold tables of 8 by 8
+points for about 1,650 inputs and clock-to-output tables for about 1,660
+outputs, which is what makes it large.
+
+Correlation check
+-----------------
+
+``make view-check`` times a few ports of each interface on the final layout
+in a session of the place-and-route tool, one mode and corner a session, and holds the figures against the
+models. It also holds the abstract's size and every pin's layers against the
+final DEF, and each single-shape pin's edge and position.
+
+The sampled ports are ``link0_rx_flit[5]``, ``link1_rx_side[9]``,
+``link2_rx_valid``, ``link3_tx_credit`` and ``link1_rx_credit`` (link
+receive), ``link0_tx_flit[5]``, ``link1_tx_flit[200]``, ``link2_tx_side[3]``
+and ``link3_tx_valid`` (link transmit), five fabric-in and five fabric-out
+ports, ``ring_in_data[0]``, ``ring_in_valid``, ``ring_out_data[31]`` and
+``ring_out_valid``, and ``scan_in[0]``, ``scan_in[15]``, ``scan_en``,
+``scan_out[0]`` and ``scan_out[15]``. Each port is timed from or to the ideal
+edge of the clock port that its arcs name (``clk_a`` in full, ``clk_b`` in
+compat, ``clk_scan`` in shift, and ``clk_ring`` for the ring ports outside
+shift), without uncertainty.
+
+The model is read as the tool writes it, which the first figures confirmed:
+
+- Setup and hold constraints hold the block's 5% derates and start at the
+  port with its slew, so the block's figure leaves out the driving cell's
+  delay into the port and the table is read at the port's slew and a clock
+  slew of 0.
+- Clock-to-output arcs and clock tree paths are written without derates,
+  since the level above derates them as cell delays. Late figures stand in
+  the arc without ``sdf_cond`` and early ones in the arc with it. The table is
+  read at the constraints' 4 fF plus the pin's own capacitance, which is the
+  first point of the model's load index.
+- The clock tree paths of the clock port cover every register behind it. The
+  minimum at ``clk_a`` or ``clk_b`` (21.0 ps at full SS) is the mux's own
+  synchronizer flops, and the maximum is clk_core's latest register.
+
+A figure agrees when it is within 1 ps plus 0.5% of the block's.
+
+Results
+-------
+
+1,008 figures compared, 2 misses (``make view-check`` on the views above).
+Every pin of the abstract (3,331) agrees with the DEF: 2,192 on the east edge,
+1,030 on the west edge and 107 on the south edge, on M4 (1,611), M5 (107) and
+M6 (1,611), and the supply pins on M9. The size is 214.272 x 423.36 um, the
+die's.
+
+.. list-table:: largest difference between model and block (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup and hold
+     - clock-to-output
+     - clk_core latency, max rise (model and block)
+   * - full
+     - SS / TT / FF
+     - 0.71 / 0.65 / 0.46
+     - 0.65 / 0.76 / 0.36
+     - 359.82 / 305.41 / 278.60
+   * - compat
+     - SS / TT / FF
+     - 0.69 / 0.65 / 0.46
+     - 0.80 / 0.44 / 0.36
+     - 358.50 / 304.29 / 277.59
+   * - shift
+     - SS / TT / FF
+     - 13.18 / 8.60 / 2.24
+     - 0.92 / 0.49 / 0.48
+     - 385.80 / 322.66 / 290.91
+
+The clock tree paths equal the block's latencies to 0.01 ps at every mode and
+corner. The two misses are both at ``ring_in_valid`` in shift, whose rising
+setup reads higher in the model than on the block::
+
+  MISS  shift SS ring ring_in_valid setup rise  model 751.96  block 738.78  difference +13.18
+  MISS  shift TT ring ring_in_valid setup rise  model 476.25  block 467.65  difference +8.60
+
+The block's worst of its 199 ends is ``u_ring.sched_data[119]``, captured by
+clk_scan through the ring clock mux at 230.1 ps. The falling setup of the same
+port reads 4.3 ps higher in the model at SS, within the tolerance. The same
+registers agree to 0.2 ps in full and compat, where clk_ring captures them.
+The cause is not found. The model asks more of the level above than the block
+needs, so the error is on the safe side.
+
+Not compared
+------------
+
+- Ports outside the sample, the combinational arcs from ``core_rst_n`` and
+  ``ring_rst_n`` to the outputs, and the models' minimum period and pulse
+  width.
+- Tables away from the point read: clock slews above 0, other loads and
+  other port slews.
+- ``scan_en`` has no arc in any mode and no timed path on the block, as case
+  analysis holds it in every mode.
+- Pin capacitances, the abstract's obstructions and the supply pins' shapes.
+- The GDS, netlist, parasitics and SDC views, which are copies of the final
+  layout's files and of the constraints.
+
+The bad-input test ``tests/check_views_bad.sh`` scales the late
+clock-to-output table of ``link0_tx_flit[5]`` in the full SS model by 1.05 and
+moves ``link0_rx_valid`` 1 um along its edge in the abstract. The check
+reports both, and the unbroken views agree at those two places.
