@@ -3,7 +3,7 @@ BUILD ?= build
 SIGNOFF_CONFIG := signoff/xch.toml
 PNR_SDC := $(abspath constraints/xch_flow.sdc)
 
-.PHONY: all ci signoff-ci early check-floorplan signoff cases
+.PHONY: all ci signoff-ci early check-floorplan signoff cases unit-picture
 
 all: place
 
@@ -28,6 +28,16 @@ check-floorplan: place
 
 cases:
 	python3 model/gen_cases.py --check
+
+# units, macros and the upper clock tree of a routed layout
+DEF ?= $(FINAL_RESULTS)/6_final.def
+PICTURE ?= $(BUILD)/units.png
+
+unit-picture:
+	@mkdir -p $(dir $(PICTURE)) && rm -f $(PICTURE)
+	DEF=$(abspath $(DEF)) PICTURE=$(abspath $(PICTURE)) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+		openroad -threads 4 -gui -exit scripts/unit_picture.tcl
+	@test -s $(PICTURE) || { echo "no picture written"; exit 1; }
 
 # The whole sign-off: the block from synthesis to GDS through the timing ECO,
 # the project's own checks of the targets that the sign-off command does not
