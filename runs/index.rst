@@ -137,6 +137,26 @@ given for the full and compat modes; shift mode is listed where it failed.
      - passed (sign-off, 190 of 946 windows)
      - 48,769 with SRAMs (routed)
      - r7.rst
+   * - r8
+     - 3d64369
+     - routed, ECO, GDS (flow of 9b2fd4b with the frozen outline; repeats r7)
+     - -5.5 / +114.2 (flow report after the ECO)
+     - -0.006 / 0 (flow report after the ECO)
+     - +2.2 (FF, flow report after the ECO)
+     - 87,373 (global), 0 after detailed routing
+     - not judged
+     - as r7
+     - clock_trials.rst
+   * - clock trials 1 to 3
+     - 3d64369
+     - clock tree on r8's placement (trial 1 routed)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not judged
+     - not recorded
+     - clock_trials.rst
    * - bank_count
      - 3d64369
      - synthesis only, at NUM_BANKS 6, 7 and 8

@@ -1,0 +1,158 @@
+Clock tree trials: where the clk_core insertion goes
+====================================================
+
+The clk_core tree misses its insertion target (350 ps at SS with the late
+derate) and its skew target (80 ps). This record takes the committed tree
+apart stage by stage on a routed and extracted layout, and then tries three
+changes of structure on the same placement, each aimed at a cause found in
+the stage table. None of them gained, so the committed tree stays and both
+targets stay in ``signoff/pending``.
+
+All figures are at SS in the full mode (``constraints/xch_full.sdc``, with
+its 5% derates), from ``scripts/clock_path.tcl``, which walks the latest and
+the earliest rising sink back to the clock pin. The baseline is run ``r8``:
+``make gds`` at commit 9b2fd4b (RTL 3d64369, frozen outline, 8 threads). The
+trials reuse run ``r8``'s placement.
+
+Baseline stage table
+--------------------
+
+The latest sink of run ``r8`` is a fabric-out register behind a clock gate
+copy, at the north end of the central channel. Routed and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - cell delay (ps)
+     - wire after it (ps)
+     - net driven
+   * - clock pin to mux
+     - port
+     - 9.8
+     -
+     -
+   * - clk_core mux
+     - AO222x2 (SLVT)
+     - 32.9
+     - 0.3
+     - 1.5 um
+   * - line, south edge
+     - BUFx16f
+     - 22.9
+     - 17.4
+     - 199 um, 4 loads
+   * - line, up the central channel
+     - BUFx16f
+     - 27.9
+     - 57.3
+     - 209 um, 2 loads
+   * - spine, north half
+     - BUFx16f
+     - 37.9
+     - 64.1
+     - 197 um, 10 taps
+   * - tap
+     - BUFx24
+     - 47.5
+     - 7.1
+     - 32 um, 8 mids
+   * - mid
+     - BUFx12f
+     - 26.1
+     - 2.1
+     - 15 um, 7 leaves
+   * - leaf (clock gate copy)
+     - ICGx4
+     - 36.5
+     - 2.6
+     - 26 um, 19 registers
+
+That is 392.4 ps at the latest sink and 261.1 ps at the earliest (a bank
+register on a plain leaf near the middle of the fabric band), a skew of
+131.3 ps, as run ``r5`` read. Two unrepeated 200 um runs carry 121 ps of
+wire delay, and the slow edge at the end of the loaded spine puts 47.5 ps
+into the tap. A clock gate leaf is 20 ps slower than a plain leaf buffer.
+
+The same tree timed on placement estimates, with the clock nets priced at
+M6, reads 384.9 ps and 266.7 ps, so estimates within about 10 ps of the
+extraction were used to judge the trials before routing.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - latest (ps)
+     - earliest (ps)
+     - skew (ps)
+   * - baseline (run r8)
+     - committed tree
+     - 392.4 routed, 384.9 estimated
+     - 261.1
+     - 131.3
+   * - 1, hub
+     - a hub at half height on the central channel, 16 feeds (four rows of
+       each band), every line repeated at most 100 um apart, and feeds
+       padded by buffers to the latest feed's estimated arrival
+     - 544.2 routed, 523.3 estimated
+     - 457.4
+     - 86.8
+   * - 2, split spines
+     - the committed tree with each spine cut in two, the far half driven
+       by a buffer at the middle of its taps, and lines repeated at most
+       130 um apart
+     - 387.3 estimated
+     - 242.5
+     - 144.8
+   * - 3, inverter lines
+     - lines of INVx13 at most 80 um apart after a BUFx24 at the mux, an
+       even count on each line, far spines reached by inverter pairs
+     - 497.7 estimated
+     - 319.8
+     - 177.9
+
+Trial 1 showed the cost of stages. A repeater stage of BUFx16f costs 22 to
+31 ps at SS whatever it drives, so lines cut into 70 um pieces cost about
+0.41 ps per um, no better than the committed 200 um pieces. The hub's
+branch points add a starter stage each, and the far feed came to 329.7 ps
+before padding against about 210 ps in the baseline. The padding loop,
+which added a 14.4 ps buffer wherever a feed was more than 6 ps early,
+overshot and raised the latest feed by one buffer each round (112 pads in
+8 rounds). It balanced the feeds (86.8 ps of skew, most of it below the
+feeds) but far above the target.
+
+Trial 2 put the far spine buffers on the feed net, which grew to 287 um and
+73 ps of wire, so the far taps gained nothing while the near ones came
+earlier.
+
+Trial 3 lost 114 ps on the first net, where the BUFx24 at the mux drives the
+starts of all four lines along the south edge into the large inputs of the
+INVx13 cells, and the inverter stages were no faster per micron than the
+buffers at that spacing.
+
+Floor of the present structure
+------------------------------
+
+From these stage delays, a line of BUFx16f repeaters at the best spacing
+(120 to 160 um) costs about 0.34 to 0.38 ps per um at SS on M6 and M7. The
+northeast taps are about 560 um of wire from the mux, and below the tap level
+the tree needs three fanout stages (tap, mid, leaf) of about 95 to 110 ps in
+all for some 22,700 sinks. With the mux's 33 ps this puts the insertion of
+any tree of this kind at about 330 to 360 ps, at or just under the limit,
+with no room for the ECO or for the skew balance, which raises the early
+sinks towards the latest. Reaching the target needs fewer fanout stages
+under the taps (for example taps that drive the leaves directly, with leaf
+groups cut larger so that the 52 clock gates need fewer than 1,871 copies)
+as well as repeated lines near the best spacing.
+
+What was not checked
+--------------------
+
+Trials 2 and 3 were not routed, and no trial was timed at TT or FF or in the
+compatibility mode. No trial went through the repair and the ECO, so their
+effect on setup and hold is not known.
