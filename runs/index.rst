@@ -143,7 +143,7 @@ given for the full and compat modes; shift mode is listed where it failed.
      - -5.5 / +114.2 (flow report after the ECO)
      - -0.006 / 0 (flow report after the ECO)
      - +2.2 (FF, flow report after the ECO)
-     - 87,373 (global), 0 after detailed routing
+     - 42,917 (global), 0 after detailed routing
      - not judged
      - as r7
      - clock_trials.rst
