@@ -12,8 +12,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 # M6 is the only east-west layer over the macros, where the bank buses cross
-# bank column E, so its straps take one track in 4.32 um rather than in 2.16.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.5
+# bank column E, and global routing overflows most on it there. Its straps
+# therefore stand 8.64 um apart, as on M7, which frees about a tenth of its
+# tracks; the static drop had six times its limit in hand with half this
+# pitch.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
