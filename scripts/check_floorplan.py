@@ -300,8 +300,14 @@ def check_chains(design, path, settings):
             into, out = ("SI", "QN") if kind == "flop" else ("D", "Q")
             targets = [(instance, into)]
             if components.get(instance, ("",))[0].startswith("DFFASRHQN"):
-                gates = [inst for inst, pin in loads[net_of.get((instance, "D"))]
-                         if pin == "Y" and components.get(inst, ("",))[0].startswith("AND2")]
+                # back from D through the buffers and inverters that repair may have added
+                gates, net_d, seen = [], net_of.get((instance, "D")), set()
+                while net_d is not None and net_d not in seen and not gates:
+                    seen.add(net_d)
+                    drivers = [inst for inst, pin in loads[net_d] if pin == "Y"]
+                    gates = [inst for inst in drivers if components.get(inst, ("",))[0].startswith("AND2")]
+                    repeaters = [inst for inst in drivers if re.match(r"^(BUF|HB|INV|CKINV)", components.get(inst, ("",))[0])]
+                    net_d = net_of.get((repeaters[0], "A")) if repeaters and not gates else None
                 targets = [(gate, pin) for gate in gates for pin in ("A", "B")] or [(instance, "D")]
             if net is None or not any(reaches(net, target) for target in targets):
                 broken += 1
