@@ -53,6 +53,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties the scan outputs low"
 
+# The abstract is kept in the repository and compared with the one that
+# make views writes from the final layout. The nine timing models, about
+# 8.7 MB each, are build products only.
+[[rebuilt]]
+committed = "views/xch.lef"
+built = "build/views/xch.lef"
+
 # faults of this project
 [[fault]]
 patch = "tests/faults/late_relay_head_unchecked.patch"
