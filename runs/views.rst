@@ -31,9 +31,8 @@ Views
      - ``xch_{full,compat,shift}_{SS,TT,FF}.lib``
      - 8,419,579 to 8,868,013 bytes each, 78,118,759 bytes together (about 2 MB each when compressed)
 
-The nine models together exceed the 20 MB that the repository can take, and
-each exceeds the 5 MB limit on one file, so neither they nor the abstract are
-committed and ``signoff/xch.toml`` names no ``[[rebuilt]]`` view yet.
+The nine models together come to 78 MB and each exceeds 5 MB, which is too
+large to keep in the repository, so they stay build products.
 ``make views-commit`` copies the abstract and the models to ``views/`` and
 stops on any file over 5 MB. Each model holds setup and hold tables of 8 by 8
 points for about 1,650 inputs and clock-to-output tables for about 1,660
@@ -140,3 +139,20 @@ The bad-input test ``tests/check_views_bad.sh`` scales the late
 clock-to-output table of ``link0_tx_flit[5]`` in the full SS model by 1.05 and
 moves ``link0_rx_valid`` 1 um along its edge in the abstract. The check
 reports both, and the unbroken views agree at those two places.
+
+Run r10
+-------
+
+``VIEW_RUN=r10 make views`` wrote the views again from run ``r10``'s final
+layout (``6_final.odb`` sha256 494fd7bfcc19f280), in the build folder of that
+run. The abstract (557,791 bytes, without the writer's own comment line) is
+kept as ``views/xch.lef`` and listed under ``[[rebuilt]]``; the nine models
+(8.6 to 9.0 MB each) are not kept.
+
+``make view-check`` compared 1,008 figures with no miss. The misses at
+``ring_in_valid`` in shift are gone on this layout: its rising setup reads
+1.04 ps higher in the model at SS, 0.85 ps at TT and 0.57 ps at FF, so their
+cause on the baseline layout stays unknown. The clk_core latency that the
+models give, without derates, is 352.46 ps at full SS, 351.12 ps at compat
+SS and 377.72 ps in shift at SS, equal to the block's. The abstract's size
+and all 3,331 pins agree with the DEF.
