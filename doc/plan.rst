@@ -122,7 +122,14 @@ the only crossings between clk_a and clk_b.
 
 The tree is a designed trunk on M7 and M6 (double width, double spacing) from
 the mux to the centre of the core, one 1:4 split there into four quadrant taps,
-and subtrees built by the tree builder below each tap. Clock buffers are SLVT,
+and subtrees built by the tree builder below each tap. As built, the tree
+differs from this: a line of repeaters runs from the mux along the south edge
+and up the axis of each of the four logic bands to a feed at half height,
+each feed drives a spine up and one down its band's axis, and the spines
+carry taps, mid buffers and leaf buffers or clock gate copies, so that the
+latest sink is seven cells from the clock pin. The router draws these lines at the
+least width, so no wide rule is used. The stage delays and the trials of
+other structures are in the run record *Clock tree trials*. Clock buffers are SLVT,
 and clock gates sit at the leaves, where they add no stage. The farthest sinks
 are the link band's registers at the northeast corner, about 630 um of
 Manhattan wire from the pins. Background on tree topology and on skew from
@@ -214,7 +221,11 @@ Power grid and IR
 
 M1 and M2 carry the rails, M5 and M6 the straps, M7 straps only where they
 carry vias, and M8 and M9 a mesh with the block's supply pins on M9. M5 straps
-cross the SRAMs' M4 rails in a macro grid.
+cross the SRAMs' M4 rails in a macro grid. M6 is the only east-west layer above
+the macros, where every bank's read data and the receive data cross bank
+column E, so its straps stand 8.64 um apart, as M7's do. At half that pitch
+they took about a fifth of M6's tracks, and global routing overflowed most
+on M6 (run records *Run r9* and *Run r10*).
 
 At full rate the SRAMs take 128 mW (8 x 12 mW, 2 x 6 mW and 4 x 5 mW), and the
 logic is expected to bring the block to 230 to 300 mW. At 300 mW over about

@@ -157,6 +157,26 @@ given for the full and compat modes; shift mode is listed where it failed.
      - not judged
      - not recorded
      - clock_trials.rst
+   * - r9
+     - 04b4f40
+     - routed, ECO, GDS (flow only)
+     - -40.1 / +125.2 (flow report after the ECO)
+     - -0.30 / 0 (flow report after the ECO)
+     - +0.4 (FF, flow report after the ECO)
+     - 87,373 (global), 0 after detailed routing
+     - not judged
+     - 48,252 with SRAMs (routed)
+     - r9.rst
+   * - r10
+     - 04b4f40
+     - routed, ECO, GDS, partial sign-off (M6 straps at 8.64 um)
+     - -54.1 / met (sign-off); flow report -57.8 / +61.6
+     - -0.127 / 0 (sign-off)
+     - -6.0 (FF, every mode, at three scan inputs; sign-off)
+     - 48,389 (global), 0 after detailed routing
+     - not run
+     - 48,357 with SRAMs (routed)
+     - r10.rst
    * - bank_count
      - 3d64369
      - synthesis only, at NUM_BANKS 6, 7 and 8
