@@ -3,7 +3,7 @@ Clock tree trials: where the clk_core insertion goes
 
 The clk_core tree misses its insertion target (350 ps at SS with the late
 derate) and its skew target (80 ps). This record takes the committed tree
-apart stage by stage on a routed and extracted layout, and then tries three
+apart stage by stage on a routed and extracted layout, and then tries four
 changes of structure on the same placement, each aimed at a cause found in
 the stage table. None of them gained, so the committed tree stays and both
 targets stay in ``signoff/pending``.
@@ -115,6 +115,14 @@ Trials
      - 497.7 estimated
      - 319.8
      - 177.9
+   * - 4, no mid level
+     - the committed tree with leaf groups of at most 28 registers within
+       40 um, taps that drive at most 20 leaves directly, and two spine
+       buffers a side at each feed (near two thirds and far third of the
+       taps); the best of four versions
+     - 394.0 estimated
+     - 255.8
+     - 138.2
 
 Trial 1 showed the cost of stages. A repeater stage of BUFx16f costs 22 to
 31 ps at SS whatever it drives, so lines cut into 70 um pieces cost about
@@ -135,6 +143,14 @@ starts of all four lines along the south edge into the large inputs of the
 INVx13 cells, and the inverter stages were no faster per micron than the
 buffers at that spacing.
 
+Trial 4 removed the mid level, which saved 25.9 ps on the latest path, but
+gave most of it back: four spine buffers at the end of the unrepeated 209 um
+line to the feed added 11.2 ps at every spine input, a tap driving 20 leaves
+over 52 um was 12.2 ps slower than one driving 8 mids, the wider leaf groups
+added 6.9 ps, and the far spine 4.7 ps. The near spines brought the earliest
+sinks 11 ps earlier, so the skew grew. Its earlier versions, with more taps
+on each spine (up to 16, and 219 um of loaded wire), read 410 to 459 ps.
+
 Floor of the present structure
 ------------------------------
 
@@ -148,11 +164,14 @@ with no room for the ECO or for the skew balance, which raises the early
 sinks towards the latest. Reaching the target needs fewer fanout stages
 under the taps (for example taps that drive the leaves directly, with leaf
 groups cut larger so that the 52 clock gates need fewer than 1,871 copies)
-as well as repeated lines near the best spacing.
+as well as repeated lines near the best spacing. Trial 4 shows that removing
+the mid level alone is not enough: the spine and feed nets must be
+repeated at the same time, so that the taps that replace the mids see a
+sharp edge.
 
 What was not checked
 --------------------
 
-Trials 2 and 3 were not routed, and no trial was timed at TT or FF or in the
+Trials 2, 3 and 4 were not routed, and no trial was timed at TT or FF or in the
 compatibility mode. No trial went through the repair and the ECO, so their
 effect on setup and hold is not known.

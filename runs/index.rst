@@ -147,7 +147,7 @@ given for the full and compat modes; shift mode is listed where it failed.
      - not judged
      - as r7
      - clock_trials.rst
-   * - clock trials 1 to 3
+   * - clock trials 1 to 4
      - 3d64369
      - clock tree on r8's placement (trial 1 routed)
      - not timed
