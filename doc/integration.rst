@@ -11,8 +11,7 @@ pins are, how the block is timed, and the sequences that the system software
 and the neighbouring blocks must follow.
 
 The block is not signed off. Figures below name the run that produced them.
-Runs ``r5`` and ``r7`` share one routed block and clock tree, and run ``r7``
-differs only in its timing ECO.
+Run ``r10`` is the present layout, with the RTL of commit 04b4f40.
 
 Exchange with the chip
 ----------------------
@@ -156,7 +155,7 @@ Supply pins
 
 The supply mesh has M8 and M9 straps 1.6 um wide. The M9 straps run north to
 south over the whole core height and are the block's VDD and VSS pins. VDD and
-VSS alternate, each rail repeating every 5.2 um. Run ``r5`` found 40 VDD and
+VSS alternate, each rail repeating every 5.2 um. Run ``r10`` found 40 VDD and
 41 VSS pin shapes on M9. The block draws no supply ring. M8 and M9 carry the
 block's mesh, and the LEF abstract blocks every layer that the block uses, so
 no chip wiring passes over it.
@@ -190,11 +189,10 @@ Insertion and skew
 
 The link layer matches the block's clk_core insertion, so that both sides of
 each link are clocked together. The insertion limit is 350 ps at SS with the
-late derate, in both rate modes. The figures below are those of run ``r5``'s
-final layout, measured on its final extraction. Run ``r5``'s record states
-that its clock check read the same as run ``r4``'s, whose table per corner is
-given here, and run ``r7`` kept the tree and read the same at SS and FF. The
-figures of the final layout will replace them.
+late derate, in both rate modes. The figures below are those of run ``r10``'s
+final layout, measured on its final extraction with ``make
+clock-insertion-final``. Port skew was not read on run ``r10``, and the
+figures of run ``r5``, whose tree had the same structure, are given.
 
 Insertion is the latest arrival of the rising edge over all clk_core sinks,
 from the clock pins and through the mux, with the constraints' derates. Skew
@@ -215,46 +213,46 @@ over all port registers, as read by the sign-off clocks check.
      - run
    * - full
      - SS
-     - 392.5
-     - 261.2
-     - 131.3
-     - 61.9, mean arrival 323.8
-     - r5 (r7 the same)
+     - 385.5
+     - 259.5
+     - 126.0
+     - not read (r5: 61.9, mean arrival 323.8)
+     - r10
    * - full
      - TT
-     - 330.2
-     - 209.9
-     - 120.3
-     - 58.7
-     - r5
+     - 324.6
+     - 208.7
+     - 115.9
+     - not read (r5: 58.7)
+     - r10
    * - full
      - FF
-     - 299.1
-     - 183.8
-     - 115.3
-     - 57.5
-     - r5 (r7 the same skew)
+     - 294.7
+     - 182.9
+     - 111.7
+     - not read (r5: 57.5)
+     - r10
    * - compat
      - SS
-     - 390.2
-     - 258.9
-     - 131.3
-     - 61.9
-     - r5
+     - 384.2
+     - 258.2
+     - 126.0
+     - not read (r5: 61.9)
+     - r10
    * - compat
      - TT
-     - 328.4
-     - 208.1
-     - 120.3
-     - over 57.1 at 16 registers, not recorded
-     - r5
+     - 323.4
+     - 207.5
+     - 115.9
+     - not read
+     - r10
    * - compat
      - FF
-     - 297.6
-     - 182.3
-     - 115.3
-     - over 57.1 at 8 registers, not recorded
-     - r5
+     - 293.6
+     - 181.9
+     - 111.7
+     - not read
+     - r10
    * - limit
      -
      - 350 at SS
@@ -326,10 +324,11 @@ raw reset reaches its synchronizers within one clk_core period, and
 periods, which includes the output's own budget. ``ring_rst_n`` gates
 ``ring_out_valid`` within one ring period in the same way.
 
-Sign-off timing on run ``r7`` met every setup and hold check in all three
-modes, with setup +2.5 ps at full SS (``scan_in[12]`` into a ring register)
-and hold +5.6 ps at FF (one SRAM's write data). Run ``r5`` missed setup by
-11.2 ps and hold by 3.8 ps.
+Sign-off timing on run ``r10`` misses setup by 54.1 ps at full SS, at 11
+ends, worst from ``fab_out_tready`` into the enables of the fabric-out read
+gate's copies, and hold by 6.0 ps at FF in every mode, at three scan inputs.
+Compat and shift setup are met. Run ``r7``, on the frozen RTL, met every
+setup and hold check (setup +2.5 ps, hold +5.6 ps).
 
 Frames and alignment
 --------------------
@@ -463,15 +462,12 @@ pin                               use
 
 The scan flops form 16 chains, which start and end at the south test pins,
 with a lockup latch where a chain passes from the ring tree to the core tree.
-The clock mux's own flops are outside the chains by design. In run ``r5``
-the chains held 1,421 to 1,422 flops each, and every chain shifted its
-pattern in a simulation of the routed netlist. Six flops of the reset and
-power-on synchronizers are outside the chains on that layout, since the kit
-has no scan flop with asynchronous set and reset, so they can be neither
-loaded nor observed. From RTL commit 04b4f40 each synchronizer pair shifts as
-a scan cell of its own, and on the placed netlist of that commit every
-register but the clock mux's own is in a chain, with 16 chains of 1,421 to
-1,422 flops (run ``scan_shift``). No layout of that RTL has been routed.
+The clock mux's own flops are outside the chains by design. Each reset and
+power-on synchronizer pair shifts as a scan cell of its own, through a gate on
+its first stage's D pin, since the kit has no scan flop with asynchronous set
+and reset. In run ``r10`` the chains hold 1,421 to 1,422 flops each, every
+register but the clock mux's own is in a chain, and every chain shifted its
+pattern in a simulation of the routed netlist.
 The flow writes the order of each chain to a chain file, which is not among
 the hand-off views.
 
@@ -486,22 +482,24 @@ level, so the chip adds its own drop from the bumps to the M9 pins on top.
 =======================  =====================  =======  =====
 figure                   result                 limit    run
 =======================  =====================  =======  =====
-static IR drop, VDD      0.40%                  2.5%     r5
-static IR drop, VSS      0.41%                  2.5%     r5
-power at full rate       207.2 mW               none     r5
+static IR drop, VDD      0.63%                  2.5%     r10
+static IR drop, VSS      0.63%                  2.5%     r10
+power at full rate       206.5 mW               none     r10
 =======================  =====================  =======  =====
 
 The power figure is that of the sign-off power check at the full rate, with
-the activity of the workload bench, recorded as ``power_mw``. The sign-off
+the activity of the workload bench at TT, recorded as ``power_mw``. The sign-off
 configuration sets the SRAMs at 128 mW at the full rate (8 x 12, 2 x 6 and
 4 x 5 mW).
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final layout. They are not
-committed, and the last set was written from run ``r4``'s layout, not from
-run ``r5``'s or ``r7``'s.
+``make views`` writes the views from the final layout, and ``make
+view-check`` holds the timing models and the abstract against the layout.
+The LEF abstract of run ``r10`` is kept in the repository; the other views
+are build products. On run ``r10`` the check compared 1,008 figures with no
+miss.
 
 .. list-table::
    :header-rows: 1
@@ -515,6 +513,8 @@ run ``r5``'s or ``r7``'s.
      - timing at the full rate, one model each at SS, TT and FF
    * - Liberty, ``compat``
      - timing at the compatibility rate, one model each at SS, TT and FF
+   * - Liberty, ``shift``
+     - timing of the test ports in scan shift, one model each at SS, TT and FF
    * - SDC ``full``, ``compat``, ``shift``
      - the block's constraints for each mode
    * - netlist
@@ -526,26 +526,24 @@ run ``r5``'s or ``r7``'s.
 
 Each Liberty model is written in a session with only its corner's libraries
 and from constraints that leave the clock ports undriven, so the chip's own
-clock driver is not counted twice. No Liberty model is written for
-``shift``, and the test ports' shift timing is given by the ``shift``
-constraints only.
+clock driver is not counted twice.
 
 Not checked
 -----------
 
 - The block is not signed off. The whole sign-off run on run ``r5``'s layout
-  ended with SIGNOFF FAIL, and run ``r7``'s layout has had only partial runs.
+  ended with SIGNOFF FAIL, and run ``r10``'s layout has had only partial runs,
+  which miss setup and hold.
 - The clk_core insertion, the skew and the port skew above miss their limits.
-- The hand-off views were not written from run ``r5``'s or ``r7``'s layout,
-  and the sign-off command does not compare them, since none is committed.
+- The sign-off command compares the LEF abstract with the one rebuilt, but
+  not the timing models, which are not kept.
 - Every SRAM timing figure rests on typical-only macro views with twice the
   cells' derate.
 - The rate switch was simulated at RTL only, with zero-delay cells and ideal
   clocks.
-- Scan capture with ``scan_en`` low was never simulated. On run ``r5``'s
-  layout six synchronizer flops are outside the chains, and the RTL that
-  brings them in has been placed but not routed.
+- Scan capture with ``scan_en`` low was never simulated.
 - The IR figure is static only. Drop from the bumps to the M9 pins, and the
   bump plan itself, belong to the chip.
 - Sign-off DRC ran on 190 of the die's 946 windows (run ``r7``), and 14
-  rules that stock blocks break too were not judged.
+  rules that stock blocks break too were not judged. Run ``r10``'s
+  layout has no finished DRC run.
