@@ -69,7 +69,8 @@ module xch_fabric_out
     else $error("fabric-out place taken from a full FIFO");
 
   // Every pushed beat is written into the store, and the port register takes the head of the store, or the
-  // pushed beat itself when the store is empty. tready reaches only the counts and two clock gates.
+  // pushed beat itself when the store is empty. tready reaches only the counts, the registered take and the
+  // port registers' clock gate.
   logic load_output;
   logic from_store;
   logic take;
@@ -116,6 +117,14 @@ module xch_fabric_out
   // Each slice of the beat has its own copy of both pointers, with a lap bit that tells a full store from
   // an empty one, so that the port register's input select is formed beside the slice from registers that
   // tready does not reach. The read mux has a copy of the read pointer for each half slice.
+  //
+  // The read pointers take each step a cycle late, from the registered take, and the head is read through
+  // the step still owed, so that tready reaches the registered take and no clock gate. The read gate's
+  // copies are clocked a stage ahead of their registers, and at sign-off of run r10 tready into their
+  // enables missed setup by 54.1 ps at SS in the full mode.
+  logic take_q;
+  logic [READ_SLICES-1:0][DEPTH-1:0] read_pointer;
+  logic [SLICES-1:0] read_lap;
   logic read_clk;
   logic write_clk;
   logic [READ_SLICES-1:0][DEPTH-1:0] read_pointer_q;
@@ -126,7 +135,7 @@ module xch_fabric_out
 
   xch_clock_gate u_read_gate (
     .clk(clk),
-    .enable(take | rst),
+    .enable(take_q | rst),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -137,6 +146,13 @@ module xch_fabric_out
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      take_q <= 1'b0;
+    else
+      take_q <= take;
+  end
 
   always_ff @(posedge read_clk) begin
     for (int r = 0; r < READ_SLICES; r++) begin
@@ -153,6 +169,14 @@ module xch_fabric_out
     end
   end
 
+  // the pointers with the owed step taken
+  always_comb begin
+    for (int r = 0; r < READ_SLICES; r++)
+      read_pointer[r] = take_q ? {read_pointer_q[r][DEPTH-2:0], read_pointer_q[r][DEPTH-1]} : read_pointer_q[r];
+    for (int s = 0; s < SLICES; s++)
+      read_lap[s] = read_lap_q[s] ^ (take_q & read_pointer_q[s*READ_SLICES/SLICES][DEPTH-1]);
+  end
+
   always_ff @(posedge write_clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (rst) begin
@@ -167,7 +191,7 @@ module xch_fabric_out
 
   always_comb begin
     for (int s = 0; s < SLICES; s++)
-      store_empty[s] = (read_pointer_q[s*READ_SLICES/SLICES] & write_copy_q[s]) != '0 && read_lap_q[s] == write_lap_q[s];
+      store_empty[s] = (read_pointer[s*READ_SLICES/SLICES] & write_copy_q[s]) != '0 && read_lap[s] == write_lap_q[s];
   end
 
   // stored places
@@ -203,8 +227,8 @@ module xch_fabric_out
     head_last = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
       for (int r = 0; r < READ_SLICES; r++)
-        head_data[r*READ_BITS +: READ_BITS] = head_data[r*READ_BITS +: READ_BITS] | ({READ_BITS{read_pointer_q[r][i]}} & place_data[i][r*READ_BITS +: READ_BITS]);
-      head_last = head_last | (read_pointer_q[0][i] & place_last[i]);
+        head_data[r*READ_BITS +: READ_BITS] = head_data[r*READ_BITS +: READ_BITS] | ({READ_BITS{read_pointer[r][i]}} & place_data[i][r*READ_BITS +: READ_BITS]);
+      head_last = head_last | (read_pointer[0][i] & place_last[i]);
     end
   end
 
