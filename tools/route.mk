@@ -107,10 +107,12 @@ ECO_LOGS = $(abspath $(ROUTE_DIR))/logs/asap7/xch/eco
 ECO_REPORTS = $(abspath $(ROUTE_DIR))/reports/asap7/xch/eco
 ECO_MODES = full compat shift
 # Margins over the ECO's own reading: sign-off read up to about 12 ps less setup
-# (port paths) and hold (long wires into SRAMs and scan hops
-# between banks) than laypnr did on run r5's final layout.
+# (port paths) than laypnr did on run r5's final layout. On run r10 sign-off
+# read hold -6.0 ps at FF on scan_in[7] into a scan input, where the ECO had
+# repaired to its 15 ps margin: a gap of 21 ps on scan input paths, so the hold
+# margin is 30 ps, 9 ps above that gap.
 ECO_SETUP_MARGIN ?= 15
-ECO_HOLD_MARGIN ?= 15
+ECO_HOLD_MARGIN ?= 30
 ECO_ROUNDS ?= 3
 
 $(eval $(call route_inputs,6_eco,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_CONSTRAINTS) $(PNR_ROOT)/tools/pnr/eco.tcl $(ROUTE_COMMON)))
