@@ -88,5 +88,11 @@ export MAX_ROUTING_LAYER = M7
 # routing stage and judged with the router's markers.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Detailed routing is called again, up to three times, while the router's
+# markers remain: a call ends once its count stops falling, and a further one
+# goes on from its wires (run r11's first call ended with 97 markers).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/pnr/route_again.tcl
+export XCH_ROUTE_CALLS = 3
+
 # finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
