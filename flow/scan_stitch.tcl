@@ -167,8 +167,12 @@ proc centre {items} {
   return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
 }
 
-# Clock domains of a strip with their flops, nearest to the test pins first
-# by mean distance, as {distance domain flops}.
+# Clock domains of a strip with their flops, as {distance domain flops}: the
+# domain of the most scan flops in the block (clk_core's) first, then the
+# others nearest to the test pins first by mean distance. The scan inputs are
+# timed against clk_core, so a chain that opened on a ring register put its
+# scan input through the bound from clk_core to clk_ring, which has no
+# capture latency (run r11: -2.5 ps at full rate into u_ring.config_q[4]).
 proc domain_order {strip test_x} {
   array set by_domain {}
   foreach flop $strip {
@@ -182,7 +186,12 @@ proc domain_order {strip test_x} {
     }
     lappend domains [list [expr {$distance / [llength $by_domain($domain)]}] $domain $by_domain($domain)]
   }
-  return [lsort -integer -index 0 $domains]
+  set domains [lsort -integer -index 0 $domains]
+  set main [lsearch -exact -index 1 $domains $::main_domain]
+  if {$main > 0} {
+    set domains [linsert [lreplace $domains $main $main] 0 [lindex $domains $main]]
+  }
+  return $domains
 }
 
 proc new_net {block name} {
@@ -232,6 +241,17 @@ foreach inst [$block getInsts] {
 if {[llength $flops] < $chain_count} {
   error "[llength $flops] scan flops for $chain_count chains"
 }
+array set domain_count {}
+foreach flop $flops {
+  incr domain_count([lindex $flop 3])
+}
+set ::main_domain ""
+foreach domain [array names domain_count] {
+  if {$::main_domain eq "" || $domain_count($domain) > $domain_count($::main_domain)} {
+    set ::main_domain $domain
+  }
+}
+puts "scan: $domain_count($::main_domain) of [llength $flops] scan flops on $::main_domain, which opens each chain that has it"
 
 # gated reset synchronizers
 # The kit has no scan flop with an asynchronous set or reset, so a reset
