@@ -74,5 +74,5 @@ own-checks: gds
 
 signoff: gds $(VIEWS_DIR)/xch.lef
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 6 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record || status=1; \
 	exit $$status
