@@ -324,28 +324,37 @@ Floorplan
 =================  ==========  ==========================================================
 column             width (um)  contents
 =================  ==========  ==========================================================
-fabric band        25          fabric port registers and FIFOs (9,233 flops, about
-                               4,600 um2 of cells, 44% of the band)
+fabric band        16.52       fabric port registers (8 um deep regions beside their
+                               pins) and the fabric-in FIFO
 bank column W      33.25       banks 0 to 3
-central channel    30          control, write-data and read registers of every bank,
-                               write-data selection
+central channel    33.06       control, write-data and read registers of every bank,
+                               write-data selection, and the fabric-out FIFO as placed
 bank column E      33.25       banks 4 to 7
-crossbar channel   20          local transmit selection, sequencer decode, slot checker
-macro column       33.25       relay and schedule macros
-link band          25          link port registers, credit logic, relay data registers
+crossbar channel   27.55       local transmit selection, sequencer decode, slot checker
+macro column       33.25       relay and schedule macros; the schedule macros are
+                               16.72 um wide, and relay logic fills the 16.53 um
+                               east of them
+link band          33.06       link port registers, credit logic, relay data registers
                                and release slots
-total              199.75      about 10 um of the 210 um core left for edge spacing
+total              209.95      the core width, from x = 2.16 to 212.11 um
 =================  ==========  ==========================================================
 
-The columns are listed from west to east. The fabric band takes 25 um because
-the six-place and ten-place fabric FIFOs hold almost half of the block's flops.
-The logic bands come to 100 um in total.
+The columns are listed from west to east, as built by ``flow/macros.tcl`` on
+the frozen outline (runs ``r8`` to ``r12``). The first plan gave the fabric
+band 25 um for both fabric FIFOs (9,233 flops, about 4,600 um2 of cells, 44%
+of the band). As built, the macro columns sit so that the band is 16.52 um
+wide, and the placer puts the fabric-out FIFO in the central channel beside
+the bank read registers that feed it. Run ``r11`` tried to hold the
+fabric-out registers and clock gates (5,118 cells) in the band by a region;
+detailed placement failed on 4,747 cells, so the FIFO stays where the placer
+puts it (``runs/r11.rst``).
 
 The macro column holds relay 0, relay 1, schedule 0, schedule 1, relay 2 and
 relay 3 from north to south. The macros are 355.2 um high together
-(4 x 46.8 + 2 x 84.0 um), and five gaps of 10 um bring the column to 405.2 um,
-which leaves about 15 um of the 420 um core height. The bank columns are
-366 um high (four macros and three gaps), and the strip below them holds
+(4 x 46.8 + 2 x 84.0 um), and five gaps of 12.77 um bring the column to the
+core's full height of 419.04 um. The bank columns are
+398 um high (four macros of 84.0 um and three gaps of 20.7 um, from y =
+23.14 um), and the strip below them holds
 the clock mux at the corner pins, the ring node and the reset and test logic.
 Channels between macros are at least 10 um wide and are kept free of stray
 logic by placement blockages. Pins, macros and blockages are placed by scripts
