@@ -168,11 +168,11 @@ proc centre {items} {
 }
 
 # Clock domains of a strip with their flops, as {distance domain flops}: the
-# domain of the most scan flops in the block (clk_core's) first, then the
-# others nearest to the test pins first by mean distance. The scan inputs are
-# timed against clk_core, so a chain that opened on a ring register put its
-# scan input through the bound from clk_core to clk_ring, which has no
-# capture latency (run r11: -2.5 ps at full rate into u_ring.config_q[4]).
+# others nearest to the test pins first by mean distance, and the domain of
+# the most scan flops in the block (clk_core's) last, so that every chain
+# that has clk_core registers ends on one. The scan outputs are timed
+# against clk_core, and a ring register at a chain's end makes a crossing
+# into the scan output (run r12's crossings check).
 proc domain_order {strip test_x} {
   array set by_domain {}
   foreach flop $strip {
@@ -188,8 +188,8 @@ proc domain_order {strip test_x} {
   }
   set domains [lsort -integer -index 0 $domains]
   set main [lsearch -exact -index 1 $domains $::main_domain]
-  if {$main > 0} {
-    set domains [linsert [lreplace $domains $main $main] 0 [lindex $domains $main]]
+  if {$main >= 0} {
+    set domains [concat [lreplace $domains $main $main] [list [lindex $domains $main]]]
   }
   return $domains
 }
@@ -251,7 +251,7 @@ foreach domain [array names domain_count] {
     set ::main_domain $domain
   }
 }
-puts "scan: $domain_count($::main_domain) of [llength $flops] scan flops on $::main_domain, which opens each chain that has it"
+puts "scan: $domain_count($::main_domain) of [llength $flops] scan flops on $::main_domain, which opens and ends each chain that has it"
 
 # gated reset synchronizers
 # The kit has no scan flop with an asynchronous set or reset, so a reset
@@ -343,7 +343,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set strip [lrange $flops $start [expr {$end - 1}]]
   set start $end
   set order $head
-  foreach entry [domain_order $strip $test_x] {
+  set entries [domain_order $strip $test_x]
+
+  # A chain with no synchronizer pair at its head, and with registers of
+  # another clock than clk_core's, opens on the clk_core register nearest to
+  # the test pins that receives no crossing, ahead of the other clock's run.
+  # The scan inputs are timed against clk_core, and a chain that opened on
+  # a ring register put its scan input through the bound from clk_core to
+  # clk_ring, which has no capture latency (run r11: -9.3 ps at sign-off at
+  # full rate, scan_in[12] into u_ring.config_q[4]).
+  if {![llength $head] && [llength $entries] > 1 && [lindex $entries end 1] eq $::main_domain} {
+    set members [lindex $entries end 2]
+    set ranked {}
+    foreach flop $members {
+      lappend ranked [list [expr {abs([lindex $flop 0] - $test_x) + [lindex $flop 1]}] $flop]
+    }
+    set opening ""
+    foreach entry [lsort -integer -index 0 $ranked] {
+      set flop [lindex $entry 1]
+      if {![crosses_in [lindex $flop 2]] && ![first_stage [lindex $flop 2]]} {
+        set opening $flop
+        break
+      }
+    }
+    if {$opening ne ""} {
+      set index [lsearch -exact $members $opening]
+      lset entries end 2 [lreplace $members $index $index]
+      lappend order $opening
+    }
+  }
+  foreach entry $entries {
     set members [lsort -integer -index 0 [lindex $entry 2]]
     set half [expr {([llength $members] + 1) / 2}]
     set segment [concat [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
