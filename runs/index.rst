@@ -177,6 +177,46 @@ given for the full and compat modes; shift mode is listed where it failed.
      - not run
      - 48,357 with SRAMs (routed)
      - r10.rst
+   * - r11
+     - bed29ce
+     - routed (a second routing call cleared 97 markers), ECO, GDS, partial sign-off (registered take in fabric out, ECO hold margin 30 ps)
+     - -9.3 / met (sign-off); flow report -2.5 / +130.1
+     - -0.009 / 0 (sign-off)
+     - +8.6 (FF, every mode; sign-off)
+     - 31,909 (global), 0 after detailed routing
+     - not run
+     - 48,464 with SRAMs (routed)
+     - r11.rst
+   * - r11, region trial
+     - bed29ce
+     - placement failed: fabric-out registers held in the fabric band
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - r11.rst
+   * - r12
+     - bed29ce
+     - routed, ECO, GDS, partial sign-off; whole sign-off stopped after 29 minutes (chains open on clk_core; crossings failed at the chain ends)
+     - +10.5 / met (sign-off); flow report -2.9 / +116.5
+     - 0 / 0 (sign-off)
+     - +18.9 (FF, every mode; sign-off)
+     - 31,493 (global), 0 after detailed routing
+     - not reported before the stop
+     - 49,311 with SRAMs (routed)
+     - r12.rst
+   * - route_trial_3
+     - bed29ce
+     - global routing: schedule macros against the link band
+     - not timed
+     - not timed
+     - not timed
+     - 35,773 (global; run r12 31,493)
+     - not routed
+     - not recorded
+     - route_trial_3.rst
    * - bank_count
      - 3d64369
      - synthesis only, at NUM_BANKS 6, 7 and 8
