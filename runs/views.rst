@@ -156,3 +156,28 @@ cause on the baseline layout stays unknown. The clk_core latency that the
 models give, without derates, is 352.46 ps at full SS, 351.12 ps at compat
 SS and 377.72 ps in shift at SS, equal to the block's. The abstract's size
 and all 3,331 pins agree with the DEF.
+
+Run r13
+-------
+
+``make view-check`` wrote the views again from run ``r13``'s final layout
+(``6_final.odb`` sha256 e7dc42c9f6e5843b), in the build folder of the whole
+sign-off run, at commit b5e9800. The abstract equals the kept
+``views/xch.lef`` byte for byte; the nine models (8.5 to 8.8 MB each) are not
+kept.
+
+It compared 1,008 figures with nine misses, in each of which the model is the
+more pessimistic:
+
+- ``ring_in_valid`` hold in shift, rise and fall, at SS (+5.69 and +5.96 ps),
+  TT (+3.53 and +3.87 ps) and FF (+2.50 and +2.83 ps): the model asks for
+  more hold than the block needs;
+- ``scan_in[15]`` falling setup at TT in full and compat (+1.14 and +1.18
+  ps) and at SS in shift (+1.18 ps), each just over the check's tolerance
+  of 1 ps plus 0.5% of the figure.
+
+Run ``r12``'s layout gave six misses, the same ``ring_in_valid`` holds. The
+cause of the model's extra hold at ``ring_in_valid`` in shift was not found.
+The clk_core latency that the models give, without derates, is 349.73 ps at
+full SS, 348.36 ps at compat SS and 375.88 ps in shift at SS, equal to the
+block's. The abstract's size and all 3,331 pins agree with the DEF.
