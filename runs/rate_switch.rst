@@ -33,9 +33,13 @@ the same in both. Each seed ran on one thread in a folder of its own::
   make rate-switch RATE_SWITCH_SEED=N RATE_SWITCH_DIR=BUILD/seed_N
 
 At 3d64369 seeds 1 to 100 ran one after another and seeds 101 to 1000 four
-at a time, and at 04b4f40 all 1,000 seeds ran four at a time. A seed takes
-under a second. Every seed passed on both, and every figure below is the same
-on both RTL commits. The seed-1 log ends::
+at a time, and at 04b4f40 all 1,000 seeds ran four at a time. A third set
+ran at commit b5e9800 (RTL commit bed29ce, whose fabric-out read pointers
+step a cycle after the take), all 1,000 seeds three at a time, with the same
+testbench and check. A seed takes
+under a second. Every seed passed on all three, and every figure below is the
+same on the three RTL commits, except the time that clk_core is held low at a
+switch, which was not read from the third set's logs. The seed-1 log ends::
 
   rate switch: shortest high phase 444.45 ps at 4196377.35 ps, shortest low phase 444.45 ps at 4198599.60 ps, limit 444.4 ps
   rate switch: 27397 high and 27397 low phases, 0 unknown
