@@ -217,6 +217,16 @@ given for the full and compat modes; shift mode is listed where it failed.
      - not routed
      - not recorded
      - route_trial_3.rst
+   * - r13
+     - bed29ce
+     - routed, ECO, GDS, whole sign-off (SIGNOFF OPEN: clocks, full-rate port skew)
+     - +28.8 / met (sign-off); flow report +17.5 / +140.9
+     - 0 / 0 (sign-off)
+     - +20.1 (FF, every mode; sign-off)
+     - 30,353 (global), 0 after the second detailed routing call
+     - passed on 190 of 946 windows (sign-off)
+     - 49,514 with SRAMs (routed)
+     - r13.rst
    * - bank_count
      - 3d64369
      - synthesis only, at NUM_BANKS 6, 7 and 8
