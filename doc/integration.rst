@@ -11,7 +11,8 @@ pins are, how the block is timed, and the sequences that the system software
 and the neighbouring blocks must follow.
 
 The block is not signed off. Figures below name the run that produced them.
-Run ``r10`` is the present layout, with the RTL of commit 04b4f40.
+Run ``r13`` is the present layout, with the RTL of commit bed29ce, and the
+layout of the whole sign-off run at commit b5e9800.
 
 Exchange with the chip
 ----------------------
@@ -155,7 +156,7 @@ Supply pins
 
 The supply mesh has M8 and M9 straps 1.6 um wide. The M9 straps run north to
 south over the whole core height and are the block's VDD and VSS pins. VDD and
-VSS alternate, each rail repeating every 5.2 um. Run ``r10`` found 40 VDD and
+VSS alternate, each rail repeating every 5.2 um. Run ``r13`` found 40 VDD and
 41 VSS pin shapes on M9. The block draws no supply ring. M8 and M9 carry the
 block's mesh, and the LEF abstract blocks every layer that the block uses, so
 no chip wiring passes over it.
@@ -189,10 +190,9 @@ Insertion and skew
 
 The link layer matches the block's clk_core insertion, so that both sides of
 each link are clocked together. The insertion limit is 350 ps at SS with the
-late derate, in both rate modes. The figures below are those of run ``r10``'s
+late derate, in both rate modes. The figures below are those of run ``r13``'s
 final layout, measured on its final extraction with ``make
-clock-insertion-final``. Port skew was not read on run ``r10``, and the
-figures of run ``r5``, whose tree had the same structure, are given.
+clock-insertion-final``, and its port skew as read by the whole sign-off run.
 
 Insertion is the latest arrival of the rising edge over all clk_core sinks,
 from the clock pins and through the mux, with the constraints' derates. Skew
@@ -213,46 +213,46 @@ over all port registers, as read by the sign-off clocks check.
      - run
    * - full
      - SS
-     - 385.5
-     - 259.5
-     - 126.0
-     - not read (r5: 61.9, mean arrival 323.8)
-     - r10
+     - 391.8
+     - 262.8
+     - 129.0
+     - 54.9, mean arrival 315.8
+     - r13
    * - full
      - TT
-     - 324.6
-     - 208.7
-     - 115.9
-     - not read (r5: 58.7)
-     - r10
+     - 329.6
+     - 211.1
+     - 118.5
+     - 53.1, mean arrival 263.4
+     - r13
    * - full
      - FF
-     - 294.7
-     - 182.9
-     - 111.7
-     - not read (r5: 57.5)
-     - r10
+     - 296.9
+     - 184.6
+     - 112.3
+     - 52.4, mean arrival 236.8
+     - r13
    * - compat
      - SS
-     - 384.2
-     - 258.2
-     - 126.0
-     - not read (r5: 61.9)
-     - r10
+     - 391.2
+     - 260.9
+     - 130.3
+     - 54.9, mean arrival 314.9
+     - r13
    * - compat
      - TT
-     - 323.4
-     - 207.5
-     - 115.9
-     - not read
-     - r10
+     - 329.1
+     - 209.6
+     - 119.5
+     - 53.1
+     - r13
    * - compat
      - FF
-     - 293.6
-     - 181.9
-     - 111.7
-     - not read
-     - r10
+     - 296.5
+     - 183.3
+     - 113.2
+     - 52.4
+     - r13
    * - limit
      -
      - 350 at SS
@@ -324,11 +324,8 @@ raw reset reaches its synchronizers within one clk_core period, and
 periods, which includes the output's own budget. ``ring_rst_n`` gates
 ``ring_out_valid`` within one ring period in the same way.
 
-Sign-off timing on run ``r10`` misses setup by 54.1 ps at full SS, at 11
-ends, worst from ``fab_out_tready`` into the enables of the fabric-out read
-gate's copies, and hold by 6.0 ps at FF in every mode, at three scan inputs.
-Compat and shift setup are met. Run ``r7``, on the frozen RTL, met every
-setup and hold check (setup +2.5 ps, hold +5.6 ps).
+Sign-off timing on run ``r13`` meets every setup and hold check in the
+three modes, at SS and FF: setup +28.8 ps and hold +20.1 ps at the worst.
 
 Frames and alignment
 --------------------
@@ -461,13 +458,17 @@ pin                               use
 ================================  ===============================================================
 
 The scan flops form 16 chains, which start and end at the south test pins,
-with a lockup latch where a chain passes from the ring tree to the core tree.
+with a lockup latch wherever a chain passes between the ring tree and the
+core tree.
 The clock mux's own flops are outside the chains by design. Each reset and
 power-on synchronizer pair shifts as a scan cell of its own, through a gate on
 its first stage's D pin, since the kit has no scan flop with asynchronous set
-and reset. In run ``r10`` the chains hold 1,421 to 1,422 flops each, every
+and reset. In run ``r13`` the chains hold 1,421 to 1,422 flops each, every
 register but the clock mux's own is in a chain, and every chain shifted its
-pattern in a simulation of the routed netlist.
+pattern in a simulation of the routed netlist. Each chain opens and ends on
+clk_core's registers, with its ring registers, where it has any, in one run
+between two lockup latches (nine latches in all); chain 3 opens on the ring
+clock's reset synchronizer pair beside the test pins.
 The flow writes the order of each chain to a chain file, which is not among
 the hand-off views.
 
@@ -482,9 +483,9 @@ level, so the chip adds its own drop from the bumps to the M9 pins on top.
 =======================  =====================  =======  =====
 figure                   result                 limit    run
 =======================  =====================  =======  =====
-static IR drop, VDD      0.63%                  2.5%     r10
-static IR drop, VSS      0.63%                  2.5%     r10
-power at full rate       206.5 mW               none     r10
+static IR drop, VDD      0.63%                  2.5%     r13
+static IR drop, VSS      0.63%                  2.5%     r13
+power at full rate       207.3 mW               none     r13
 =======================  =====================  =======  =====
 
 The power figure is that of the sign-off power check at the full rate, with
@@ -497,9 +498,11 @@ Hand-off views
 
 ``make views`` writes the views from the final layout, and ``make
 view-check`` holds the timing models and the abstract against the layout.
-The LEF abstract of run ``r10`` is kept in the repository; the other views
-are build products. On run ``r10`` the check compared 1,008 figures with no
-miss.
+The LEF abstract is kept in the repository, and run ``r13``'s equals it; the
+other views are build products. On run ``r13`` the check compared 1,008
+figures with nine misses, in each of which the model is the more
+pessimistic: up to 6 ps more hold at ``ring_in_valid`` in shift, and 1.1 to
+1.2 ps more setup at ``scan_in[15]``.
 
 .. list-table::
    :header-rows: 1
@@ -531,9 +534,9 @@ clock driver is not counted twice.
 Not checked
 -----------
 
-- The block is not signed off. The whole sign-off run on run ``r5``'s layout
-  ended with SIGNOFF FAIL, and run ``r10``'s layout has had only partial runs,
-  which miss setup and hold.
+- The block is not signed off. The whole sign-off run on run ``r13``'s
+  layout ended with SIGNOFF OPEN: every check passed or had nothing to
+  judge, except the clocks check, which is open on the full rate's port skew.
 - The clk_core insertion, the skew and the port skew above miss their limits.
 - The sign-off command compares the LEF abstract with the one rebuilt, but
   not the timing models, which are not kept.
@@ -544,6 +547,7 @@ Not checked
 - Scan capture with ``scan_en`` low was never simulated.
 - The IR figure is static only. Drop from the bumps to the M9 pins, and the
   bump plan itself, belong to the chip.
-- Sign-off DRC ran on 190 of the die's 946 windows (run ``r7``), and 14
-  rules that stock blocks break too were not judged. Run ``r10``'s
-  layout has no finished DRC run.
+- Sign-off DRC ran on 190 of the die's 946 windows (run ``r13``), and
+  277,940 markers in 14 rules that stock blocks break too were not judged.
+  Sign-off LVS traced the metal and vias to the cells' pins, with the SRAMs
+  as their LEF pins, and extracted no device.
