@@ -175,3 +175,55 @@ What was not checked
 Trials 2, 3 and 4 were not routed, and no trial was timed at TT or FF or in the
 compatibility mode. No trial went through the repair and the ECO, so their
 effect on setup and hold is not known.
+
+Routed wires of the upper tree (run r13)
+----------------------------------------
+
+``scripts/clock_wires.py`` reads run ``r13``'s final DEF and gives, for each
+line, spine and tap net, its routed length by layer, the share written as
+TAPER and the half perimeter of the box around its cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - box (um)
+     - routed (um)
+     - TAPER share
+     - layers
+   * - lines (5 nets)
+     - 193.6 to 207.1
+     - 196.2 to 214.1
+     - 99.9 to 100%
+     - M7, one line on M6
+   * - spines, south halves (4 nets)
+     - 165.7 to 190.0
+     - 167.7 to 195.8
+     - 99.8 to 99.9%
+     - M7
+   * - spines 1, 2 and 3, north halves
+     - 99.7, 128.2, 122.1
+     - 207.2, 177.2, 164.4
+     - 99.7 to 99.8%
+     - M7
+   * - taps (56 nets)
+     - 33.8 on average
+     - 62.2 on average, up to 2.6 times the box
+     - 0%
+     - M4 to M7
+
+Every line and spine carries the 2x width rule on M6 and M7, but the router
+writes almost all of their wire as TAPER, at the layer's least width, since
+the vias under a wide wire would have to be as wide as the metal. The
+trial tree's estimate of 314.9 ps priced the lines at double width, and the
+routed tree has none, which accounts for most of the 78 ps between that
+estimate and the routed 392.5 ps (the estimate at single width read 379.5 ps).
+The lines and the south spines run within 3% of their boxes. Three north
+spines run 1.35 to 2.1 times their box, spine 1 north by 107 um, and the tap
+nets 1.84 times their boxes on average, detoured through the crowded
+channels on M5 and M6.
+
+What follows for the tree: the lines and spines must be sized for single
+width (shorter repeater spacing or larger drivers), or routed at a width the
+vias can serve, and the north spine nets need their route or their taps
+moved so that they stop detouring. Neither was tried in this session.
