@@ -226,4 +226,4 @@ channels on M5 and M6.
 What follows for the tree: the lines and spines must be sized for single
 width (shorter repeater spacing or larger drivers), or routed at a width the
 vias can serve, and the north spine nets need their route or their taps
-moved so that they stop detouring. Neither was tried in this session.
+moved so that they stop detouring. Neither has been tried.
