@@ -79,6 +79,7 @@ if {$mux eq ""} {
 }
 set root [[$mux findITerm Y] getNet]
 set gates {}
+set latches {}
 set macros {}
 set registers {}
 foreach iterm [$root getITerms] {
@@ -91,6 +92,8 @@ foreach iterm [$root getITerms] {
     lappend macros [list $x $y $iterm]
   } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
     lappend gates $inst
+  } elseif {[regexp {^scan_lockup} [$inst getName]]} {
+    lappend latches [list {*}[centre $inst] $iterm]
   } else {
     lappend registers [list {*}[centre $inst] $iterm]
   }
@@ -100,7 +103,7 @@ foreach iterm [$root getITerms] {
     $iterm disconnect
   }
 }
-puts "clock tree: [llength $registers] registers, [llength $gates] clock gates and [llength $macros] macros on clk_core"
+puts "clock tree: [llength $registers] registers, [llength $latches] latches, [llength $gates] clock gates and [llength $macros] macros on clk_core"
 
 # clock pins and mux
 # The AO222 output stage is swapped to its SLVT twin, which is 22 ps faster
@@ -172,7 +175,13 @@ foreach gate $gates {
   $gate swapMaster [master $gate_cell]
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^scan_lockup} [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      lappend latches [list {*}[centre [$iterm getInst]] $iterm]
+    } else {
       lappend loads [list {*}[centre [$iterm getInst]] $iterm]
     }
   }
@@ -233,6 +242,7 @@ foreach leaf $leaves {
 }
 set margin [expr {3 * $dbu}]
 array set taps {}
+set all_mids {}
 set mid_count 0
 set tap_count 0
 for {set band 0} {$band < [llength $bands]} {incr band} {
@@ -247,6 +257,7 @@ for {set band 0} {$band < [llength $bands]} {incr band} {
         [lindex $leaf 2] connect $net
       }
       lappend mids [list $x $y [[$block findInst clock_mid_$mid_count] findITerm A]]
+      lappend all_mids [list $x $y $net]
       incr mid_count
     }
     if {[llength $mids] == 0} {
@@ -265,6 +276,30 @@ for {set band 0} {$band < [llength $bands]} {incr band} {
   }
 }
 puts "clock tree: $mid_count mids on $tap_count taps"
+
+# latches on the mids
+# The scan lockup latches act on the falling edge, which comes through the
+# tree about 35 ps after the rising one (run r13: two of them, on one leaf in
+# the link band, were the latest sinks at 391.8 ps, 39 ps after the mean of
+# their tap). Each hangs on the nearest mid instead of a leaf, one stage up,
+# and one that the scan stitching put behind a clock gate leaves the gate:
+# a lockup latch only passes a chain's bit from one register's scan output
+# to the next one's scan input, and in shift, with scan_en high, every gate
+# is open.
+foreach latch $latches {
+  lassign $latch x y iterm
+  set nearest ""
+  set best 0
+  foreach mid $all_mids {
+    set distance [expr {abs([lindex $mid 0] - $x) + abs([lindex $mid 1] - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $mid
+      set best $distance
+    }
+  }
+  [lindex $latch 2] connect [lindex $nearest 2]
+}
+puts "clock tree: [llength $latches] latches on mids"
 
 # macros
 # Every macro takes its clock from a buffer of its own on the nearest tap of
