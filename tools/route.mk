@@ -41,7 +41,7 @@ $(ROUTE_RESULTS)/3_place.odb: $(ROUTE_PLACED)/3_place.odb $(ROUTE_PLACED)/3_plac
 $(ROUTE_PLACED)/3_place.sdc: $(ROUTE_PLACED)/3_place.odb ;
 
 # clock tree, then setup and hold repair behind it
-$(eval $(call route_inputs,4_cts,$(ROUTE_RESULTS)/3_place.odb $(ROUTE_RESULTS)/3_place.sdc $(ROUTE_CONSTRAINTS) $(PNR_FLOW)/clock_tree.tcl $(PNR_FLOW)/cts_repair.tcl $(ROUTE_COMMON)))
+$(eval $(call route_inputs,4_cts,$(ROUTE_RESULTS)/3_place.odb $(ROUTE_RESULTS)/3_place.sdc $(ROUTE_CONSTRAINTS) $(PNR_FLOW)/clock_tree.tcl $(PNR_FLOW)/clock_balance.tcl $(PNR_FLOW)/cts_repair.tcl $(ROUTE_COMMON)))
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_STAMPS)/4_cts.sum
 	$(ROUTE_ORFS) do-4_1_cts do-4_cts
 
