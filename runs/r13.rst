@@ -143,3 +143,14 @@ block inside) had nothing to judge. The port skew passes in the compat mode
 (54.9 ps against 57.1 ps) and in shift. The fabric-in registers beside the
 clock mux are the earliest port registers, 55 ps before the mean. ``make
 signoff`` exits with an error, since the own clock check fails.
+
+Release run
+-----------
+
+``signoff run signoff/xch.toml --release -j 6`` on this layout at commit
+7622216 ran to its end in 326 minutes (beside other runs): SIGNOFF FAIL, 31
+checks passed, antenna and levels not applicable, clocks failed on the full
+rate's port skew (the same three items as in the whole run). The faults check
+passed 3 of 3 items in 13,937 s; it noted that its copies of the project
+lack 126 built files of over 1 MB, since the project is over 3 GB. The record
+check passed 21 of 21 items.
