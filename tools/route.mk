@@ -41,7 +41,7 @@ $(ROUTE_RESULTS)/3_place.odb: $(ROUTE_PLACED)/3_place.odb $(ROUTE_PLACED)/3_plac
 $(ROUTE_PLACED)/3_place.sdc: $(ROUTE_PLACED)/3_place.odb ;
 
 # clock tree, then setup and hold repair behind it
-$(eval $(call route_inputs,4_cts,$(ROUTE_RESULTS)/3_place.odb $(ROUTE_RESULTS)/3_place.sdc $(ROUTE_CONSTRAINTS) $(PNR_FLOW)/clock_tree.tcl $(PNR_FLOW)/clock_balance.tcl $(PNR_FLOW)/cts_repair.tcl $(ROUTE_COMMON)))
+$(eval $(call route_inputs,4_cts,$(ROUTE_RESULTS)/3_place.odb $(ROUTE_RESULTS)/3_place.sdc $(ROUTE_CONSTRAINTS) $(PNR_FLOW)/clock_tree.tcl $(PNR_FLOW)/clock_taps.tcl $(PNR_FLOW)/clock_balance.tcl $(PNR_FLOW)/cts_repair.tcl $(ROUTE_COMMON)))
 $(ROUTE_RESULTS)/4_cts.odb: $(ROUTE_STAMPS)/4_cts.sum
 	$(ROUTE_ORFS) do-4_1_cts do-4_cts
 
@@ -115,13 +115,13 @@ ECO_SETUP_MARGIN ?= 15
 ECO_HOLD_MARGIN ?= 30
 ECO_ROUNDS ?= 3
 
-$(eval $(call route_inputs,6_eco,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_CONSTRAINTS) $(PNR_ROOT)/tools/pnr/eco.tcl $(ROUTE_COMMON)))
+$(eval $(call route_inputs,6_eco,$(ROUTE_RESULTS)/6_final.odb $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_CONSTRAINTS) $(PNR_ROOT)/tools/pnr/eco.tcl $(PNR_FLOW)/clock_taps.tcl $(PNR_FLOW)/clock_trim.tcl $(ROUTE_COMMON)))
 $(ECO_RESULTS)/6_1_fill.odb: $(ROUTE_STAMPS)/6_eco.sum
 	@mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ROUTE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PNR_ROOT)/tools/pnr/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		XCH_ECO_START=$(ROUTE_RESULTS)/6_final.odb XCH_ECO_SDC_DIR=$(dir $(PNR_SDC)) XCH_ECO_MODES="$(ECO_MODES)" \
+		XCH_ECO_START=$(ROUTE_RESULTS)/6_final.odb XCH_ECO_SDC_DIR=$(dir $(PNR_SDC)) XCH_CLOCK_TRIM=$(PNR_FLOW)/clock_trim.tcl XCH_ECO_MODES="$(ECO_MODES)" \
 		XCH_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) XCH_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) XCH_ECO_ROUNDS=$(ECO_ROUNDS) > /dev/null
 	grep '^eco ' $(ECO_LOGS)/6_0_eco.log \
 		| tee $(ECO_REPORTS)/6_0_eco.rpt

@@ -9,7 +9,7 @@
 # flow writes the final report, the netlist, the parasitics and the GDS.
 #
 # Environment (from tools/route.mk): XCH_ECO_START (routed .odb), XCH_ECO_SDC_DIR
-# (the sign-off constraints), XCH_ECO_MODES, XCH_ECO_SETUP_MARGIN and
+# (the sign-off constraints), XCH_CLOCK_TRIM (the tap trim), XCH_ECO_MODES, XCH_ECO_SETUP_MARGIN and
 # XCH_ECO_HOLD_MARGIN (ps),
 # XCH_ECO_ROUNDS, and the flow's CORNERS, *_LIB_FILES, RCX_RULES, FILL_CELLS,
 # RESULTS_DIR.
@@ -164,6 +164,11 @@ puts "eco: [llength $unbuffered] input ports buffered: [lmap net $unbuffered {$n
 detailed_placement
 global_route -end_incremental
 detailed_route
+
+# clk_core taps trimmed on the routed extraction, ahead of the repair
+extract_parasitics -for_timing
+set trim_scenes $scenes
+source $::env(XCH_CLOCK_TRIM)
 
 eco_repair
 eco_report after
