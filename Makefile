@@ -72,7 +72,7 @@ own-checks: gds
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-signoff: gds $(VIEWS_DIR)/xch.lef
+signoff: gds $(VIEWS_DIR)/xch.lef $(VIEW_LIBERTY_GZ)
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record || status=1; \
 	exit $$status

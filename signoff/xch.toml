@@ -53,12 +53,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement; the RTL ties the scan outputs low"
 
-# The abstract is kept in the repository and compared with the one that
-# make views writes from the final layout. The nine timing models, about
-# 8.7 MB each, are build products only.
+# The abstract and the nine timing models are kept in the repository and
+# compared with the ones that make views writes from the final layout. The
+# models are kept compressed (about 2 MB each against 8.7 MB), so they are
+# compared byte for byte.
 [[rebuilt]]
 committed = "views/xch.lef"
 built = "build/views/xch.lef"
+
+[[rebuilt]]
+committed = "views/xch_*.lib.gz"
+built = "build/views/xch_*.lib.gz"
 
 # faults of this project
 [[fault]]
