@@ -130,7 +130,13 @@ carry taps, mid buffers and leaf buffers or clock gate copies, so that the
 latest sink is seven cells from the clock pin. The router draws these lines at the
 least width, so no wide rule is used. The stage delays and the trials of
 other structures are in the run record *Clock tree trials*. Clock buffers are SLVT,
-and clock gates sit at the leaves, where they add no stage. The farthest sinks
+and clock gates sit at the leaves, where they add no stage. The taps near
+each feed reach their sinks early, so two steps hold the skew. After the tree
+is built, pad buffers go between the spine and each early tap, on placement
+estimates (run record *Runs r14 to r17*). On the routed block, before the
+timing ECO, each tap still early at SS or FF has its tap buffer, then its mid
+buffers, swapped to LVT and then RVT, which delays it without moving a wire
+(run record *Run r18*). The farthest sinks
 are the link band's registers at the northeast corner, about 630 um of
 Manhattan wire from the pins. Background on tree topology and on skew from
 distant drivers is in *Clock skew and signal reflection* (part 2, Clock

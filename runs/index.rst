@@ -227,6 +227,26 @@ given for the full and compat modes; shift mode is listed where it failed.
      - passed on 190 of 946 windows (sign-off)
      - 49,514 with SRAMs (routed)
      - r13.rst
+   * - r14 to r17
+     - bed29ce
+     - clock tree trials on r13's placement, routed and ECO (r15: sign-off clocks check only)
+     - ECO's reading +15.6 to +21.5 (full)
+     - not read
+     - ECO's reading +9.1 to +30.1 (FF)
+     - 32,832 (global, r16)
+     - not run
+     - 49,575 with SRAMs (routed, r16)
+     - r14.rst
+   * - r18
+     - bed29ce
+     - routed, ECO with the tap trim, GDS, whole sign-off (see r18.rst)
+     - flow report +4.6 / +124.1
+     - 0 / 0 (flow report)
+     - +30.1 (FF, every mode; flow report)
+     - 32,832 (global), 0 after detailed routing
+     - see r18.rst
+     - 49,679 with SRAMs (routed)
+     - r18.rst
    * - bank_count
      - 3d64369
      - synthesis only, at NUM_BANKS 6, 7 and 8

@@ -181,3 +181,31 @@ cause of the model's extra hold at ``ring_in_valid`` in shift was not found.
 The clk_core latency that the models give, without derates, is 349.73 ps at
 full SS, 348.36 ps at compat SS and 375.88 ps in shift at SS, equal to the
 block's. The abstract's size and all 3,331 pins agree with the DEF.
+
+Run r18
+-------
+
+``make views`` wrote the views from run ``r18``'s final layout
+(``6_final.odb`` sha256 4c0786c76ebc3420) at commit 22e1823, one mode and
+corner a session at one thread. The abstract equals the kept
+``views/xch.lef`` byte for byte. The nine models (8.7 to 9.3 MB each) are now
+kept compressed under ``views/`` (``xch_{full,compat,shift}_{SS,TT,FF}.lib.gz``,
+18.5 MB together, written with ``gzip -n`` so that a rebuild gives the same
+bytes), and listed under ``[[rebuilt]]``: sign-off compares them with the
+rebuilt ones byte for byte. Their first line names the generator only, so
+that a rebuilt model equals the kept one. Writing one model twice from the
+same layout gave the same compressed file.
+
+``make view-check`` compared 1,008 figures with six misses, the
+``ring_in_valid`` holds in shift seen on runs ``r12`` and ``r13``, each with
+the model the more pessimistic::
+
+  MISS  shift SS ring ring_in_valid hold rise  model 118.73  block 113.05  difference +5.68
+  MISS  shift SS ring ring_in_valid hold fall  model 102.85  block 96.87  difference +5.98
+  MISS  shift FF ring ring_in_valid hold fall  model 70.38  block 67.57  difference +2.81
+
+The ``scan_in[15]`` setups that missed on ``r13`` by up to 0.18 ps over the
+tolerance agree here. The clk_core latency that the models give, without
+derates, is 351.93 ps at full SS, 350.57 ps at compat SS and 377.78 ps in
+shift at SS, equal to the block's. The abstract's size and all 3,331 pins
+agree with the DEF.
