@@ -5,7 +5,10 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Only faults shown with a failing case were kept.
 Rows DR-01 to DR-11 come from that review, and their fixes are in the plan and
 the interface specification. Rows DR-12 to DR-17 come from a second review of
-the revised design, and their fixes are in *Babaxa-XCH interface*. Names in
+the revised design, and their fixes are in *Babaxa-XCH interface*. Rows DR-18
+to DR-27 come from a review of the clk_core tree as built (lines, spines, pad
+buffers and the threshold trim), read against the requirements and the plan
+alone, after run ``r18``. Names in
 literal type are testbench runs, and the others are project scripts or flow
 steps. A row stays open until the run that covers it has passed on the current
 design.
@@ -122,3 +125,63 @@ design.
      - Ten places for fabric-out and six for fabric-in.
      - ``workload``, a fabric-out beat in every entry, and ``stalls`` cases 2 and 3, four stall cycles absorbed, and cases 5 and 8, the fifth stopped with code 11
      - closed
+   * - DR-18
+     - A tap that is early at FF but not at SS is swapped to RVT, which costs more at SS, so it could become the late end of the SS skew.
+     - serious
+     - The trim reads every tap in every scene of the ECO together (full and compat, SS and FF), and undoes a step that makes any sink later than the tree's latest in any scene.
+     - ``make own-clock`` on run ``r18``: skew 71.2 to 78.5 ps at SS, TT and FF in full and compat. Shift mode is not measured.
+     - closed
+   * - DR-19
+     - The plan derives the 350 ps cap only for the designed trunk with a centre split, not for the lines and spines as built, and the latest sink misses it.
+     - serious
+     - State the stages as built up to the latest sink, for both mux inputs, with their SS delays.
+     - ``make own-clock``: 386.9 ps at SS (run ``r18``), a pending row
+     - open
+   * - DR-20
+     - The SRAM clock lead may shrink at FF against the macro's fixed 50 ps hold, and the trim's mid-buffer step delays flops on a bank tap but not its SRAM.
+     - minor
+     - None beyond the ECO's hold repair.
+     - Sign-off slack on run ``r18``: FF hold +20.2 ps at worst, on a bank's write data into its SRAM; SS setup met
+     - closed
+   * - DR-21
+     - With the SRAM lead inside the 80 ps, flop skew near the feeds could pass while the skew over all sinks, SRAM pins included, does not.
+     - minor
+     - The skew is measured over every sink, SRAM clock pins included.
+     - ``make own-clock`` on run ``r18``
+     - closed
+   * - DR-22
+     - In shift, a leaf clock gate whose enable comes from shifting flops could drop shift pulses and break chains.
+     - serious
+     - Every clock gate takes ``scan_en`` as its test enable, so all gates are open while the chains shift, and every chain is shifted on the routed netlist.
+     - ``make scan-shift`` on run ``r18``: 16 chains of 1,421 to 1,422 flops, no miss
+     - closed
+   * - DR-23
+     - A lockup latch on a core mid buffer that is open while the clock is low could lose a bit at each ring-to-core hop at FF in shift.
+     - minor
+     - The nine lockup latches are placed where a chain changes clock, and shift is timed and simulated.
+     - ``make scan-shift`` and sign-off hold in shift at FF (+13.2 ps) on run ``r18``
+     - closed
+   * - DR-24
+     - Both the pads and the trim only add delay, so a tap that comes out late after routing has no step that makes it earlier.
+     - minor
+     - None. The trim leaves the latest sinks as they are, so it cannot worsen the insertion.
+     - Insertion unchanged by the trim on run ``r18`` (386.9 ps)
+     - open
+   * - DR-25
+     - The flat 5% derate covers LVT and RVT cells in trimmed taps, which vary more at low supply, and the hold buffers that the trim causes are not budgeted.
+     - note
+     - None. The derates are the specification's.
+     - not covered
+     - open
+   * - DR-26
+     - No clock slew limit is stated, while each feed drives two long spines at least width and RVT tap buffers drive more weakly.
+     - note
+     - Sign-off holds clock slew at its own limit.
+     - Sign-off clocks check on run ``r18``: 34.3 ps at TT (60 ps)
+     - closed
+   * - DR-27
+     - The integration notes give no clock arrival per link, while the link band's feed sits beside links 1 and 2 and the spine ends at links 0 and 3.
+     - note
+     - State the arrival range at each link's port registers.
+     - not covered
+     - open

@@ -11,8 +11,8 @@ pins are, how the block is timed, and the sequences that the system software
 and the neighbouring blocks must follow.
 
 The block is not signed off. Figures below name the run that produced them.
-Run ``r13`` is the present layout, with the RTL of commit bed29ce, and the
-layout of the whole sign-off run at commit b5e9800.
+Run ``r18`` is the present layout, with the RTL of commit bed29ce, and the
+layout of the whole sign-off run at commit 22e1823.
 
 Exchange with the chip
 ----------------------
@@ -156,7 +156,7 @@ Supply pins
 
 The supply mesh has M8 and M9 straps 1.6 um wide. The M9 straps run north to
 south over the whole core height and are the block's VDD and VSS pins. VDD and
-VSS alternate, each rail repeating every 5.2 um. Run ``r13`` found 40 VDD and
+VSS alternate, each rail repeating every 5.2 um. Run ``r18`` found 40 VDD and
 41 VSS pin shapes on M9. The block draws no supply ring. M8 and M9 carry the
 block's mesh, and the LEF abstract blocks every layer that the block uses, so
 no chip wiring passes over it.
@@ -190,7 +190,7 @@ Insertion and skew
 
 The link layer matches the block's clk_core insertion, so that both sides of
 each link are clocked together. The insertion limit is 350 ps at SS with the
-late derate, in both rate modes. The figures below are those of run ``r13``'s
+late derate, in both rate modes. The figures below are those of run ``r18``'s
 final layout, measured on its final extraction with ``make
 clock-insertion-final``, and its port skew as read by the whole sign-off run.
 
@@ -213,46 +213,46 @@ over all port registers, as read by the sign-off clocks check.
      - run
    * - full
      - SS
-     - 391.8
-     - 262.8
-     - 129.0
-     - 54.9, mean arrival 315.8
-     - r13
+     - 386.9
+     - 315.7
+     - 71.2
+     - 29.8, mean arrival 335.7
+     - r18
    * - full
      - TT
-     - 329.6
-     - 211.1
-     - 118.5
-     - 53.1, mean arrival 263.4
-     - r13
+     - 330.0
+     - 257.8
+     - 72.2
+     - 29.9, mean arrival 278.7
+     - r18
    * - full
      - FF
-     - 296.9
-     - 184.6
-     - 112.3
-     - 52.4, mean arrival 236.8
-     - r13
+     - 299.7
+     - 222.1
+     - 77.6
+     - 31.9, mean arrival 249.3
+     - r18
    * - compat
      - SS
-     - 391.2
-     - 260.9
-     - 130.3
-     - 54.9, mean arrival 314.9
-     - r13
+     - 386.4
+     - 313.9
+     - 72.5
+     - 29.8, mean arrival 334.0
+     - r18
    * - compat
      - TT
-     - 329.1
-     - 209.6
-     - 119.5
-     - 53.1
-     - r13
+     - 329.5
+     - 256.4
+     - 73.1
+     - 29.9, mean arrival 277.2
+     - r18
    * - compat
      - FF
-     - 296.5
-     - 183.3
-     - 113.2
-     - 52.4
-     - r13
+     - 299.4
+     - 220.9
+     - 78.5
+     - 31.9, mean arrival 248.0
+     - r18
    * - limit
      -
      - 350 at SS
@@ -261,9 +261,11 @@ over all port registers, as read by the sign-off clocks check.
      - 44.4 full, 57.1 compat
      -
 
-All three figures miss their limits on this layout. The latest sink is a
-fabric-out register and the earliest a bank register. The mean arrival at the
-port registers is recorded only for full SS.
+The insertion misses its limit on this layout, and the skew and port skew
+meet theirs. The latest sink is a scan lockup latch (``scan_lockup_13_7``),
+within 3 ps of the fabric-out registers behind their clock gate copies. The
+fabric band's taps near the mux carry LVT and RVT buffers, which delay them to
+within the skew limit of the rest.
 
 Port timing
 -----------
@@ -324,8 +326,10 @@ raw reset reaches its synchronizers within one clk_core period, and
 periods, which includes the output's own budget. ``ring_rst_n`` gates
 ``ring_out_valid`` within one ring period in the same way.
 
-Sign-off timing on run ``r13`` meets every setup and hold check in the
-three modes, at SS and FF: setup +28.8 ps and hold +20.1 ps at the worst.
+Sign-off timing on run ``r18`` meets every setup and hold check in the
+three modes, at SS, TT and FF: setup +8.5 ps (``fab_in_tvalid`` into a
+fabric-in clock gate enable, full SS) and hold +13.2 ps (a ring register into
+its synchronizer, shift FF) at the worst.
 
 Frames and alignment
 --------------------
@@ -463,7 +467,7 @@ core tree.
 The clock mux's own flops are outside the chains by design. Each reset and
 power-on synchronizer pair shifts as a scan cell of its own, through a gate on
 its first stage's D pin, since the kit has no scan flop with asynchronous set
-and reset. In run ``r13`` the chains hold 1,421 to 1,422 flops each, every
+and reset. In run ``r18`` the chains hold 1,421 to 1,422 flops each, every
 register but the clock mux's own is in a chain, and every chain shifted its
 pattern in a simulation of the routed netlist. Each chain opens and ends on
 clk_core's registers, with its ring registers, where it has any, in one run
@@ -483,9 +487,9 @@ level, so the chip adds its own drop from the bumps to the M9 pins on top.
 =======================  =====================  =======  =====
 figure                   result                 limit    run
 =======================  =====================  =======  =====
-static IR drop, VDD      0.63%                  2.5%     r13
-static IR drop, VSS      0.63%                  2.5%     r13
-power at full rate       207.3 mW               none     r13
+static IR drop, VDD      0.63%                  2.5%     r18
+static IR drop, VSS      0.63%                  2.5%     r18
+power at full rate       207.2 mW               none     r18
 =======================  =====================  =======  =====
 
 The power figure is that of the sign-off power check at the full rate, with
@@ -498,11 +502,11 @@ Hand-off views
 
 ``make views`` writes the views from the final layout, and ``make
 view-check`` holds the timing models and the abstract against the layout.
-The LEF abstract is kept in the repository, and run ``r13``'s equals it; the
-other views are build products. On run ``r13`` the check compared 1,008
-figures with nine misses, in each of which the model is the more
-pessimistic: up to 6 ps more hold at ``ring_in_valid`` in shift, and 1.1 to
-1.2 ps more setup at ``scan_in[15]``.
+The LEF abstract and the nine timing models, compressed, are kept in the
+repository under ``views/``, and sign-off compares them with the ones that it
+rebuilds. The other views are build products. On run ``r18`` the check
+compared 1,008 figures with six misses, in each of which the model is the
+more pessimistic: up to 6 ps more hold at ``ring_in_valid`` in shift.
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +542,6 @@ Not checked
   layout ended with SIGNOFF OPEN: every check passed or had nothing to
   judge, except the clocks check, which is open on the full rate's port skew.
 - The clk_core insertion, the skew and the port skew above miss their limits.
-- The sign-off command compares the LEF abstract with the one rebuilt, but
-  not the timing models, which are not kept.
 - Every SRAM timing figure rests on typical-only macro views with twice the
   cells' derate.
 - The rate switch was simulated at RTL only, with zero-delay cells and ideal
@@ -547,7 +549,7 @@ Not checked
 - Scan capture with ``scan_en`` low was never simulated.
 - The IR figure is static only. Drop from the bumps to the M9 pins, and the
   bump plan itself, belong to the chip.
-- Sign-off DRC ran on 190 of the die's 946 windows (run ``r13``), and
-  277,940 markers in 14 rules that stock blocks break too were not judged.
+- Sign-off DRC ran on 190 of the die's 946 windows (run ``r18``), and
+  290,296 markers in 14 rules that stock blocks break too were not judged.
   Sign-off LVS traced the metal and vias to the cells' pins, with the SRAMs
   as their LEF pins, and extracted no device.
