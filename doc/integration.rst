@@ -10,7 +10,8 @@ edge. The behaviour of every port is specified in
 pins are, how the block is timed, and the sequences that the system software
 and the neighbouring blocks must follow.
 
-The block is not signed off. Figures below name the run that produced them.
+The sign-off command passes on the present layout, but the clk_core insertion
+misses its limit. Figures below name the run that produced them.
 Run ``r18`` is the present layout, with the RTL of commit bed29ce, and the
 layout of the whole sign-off run at commit 22e1823.
 
@@ -538,10 +539,9 @@ clock driver is not counted twice.
 Not checked
 -----------
 
-- The block is not signed off. The whole sign-off run on run ``r13``'s
-  layout ended with SIGNOFF OPEN: every check passed or had nothing to
-  judge, except the clocks check, which is open on the full rate's port skew.
-- The clk_core insertion, the skew and the port skew above miss their limits.
+- The whole sign-off run on run ``r18``'s layout ended with SIGNOFF PASS,
+  but the clk_core insertion above misses its limit, and no release run has
+  been made on this layout.
 - Every SRAM timing figure rests on typical-only macro views with twice the
   cells' derate.
 - The rate switch was simulated at RTL only, with zero-delay cells and ideal

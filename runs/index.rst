@@ -239,12 +239,12 @@ given for the full and compat modes; shift mode is listed where it failed.
      - r14.rst
    * - r18
      - bed29ce
-     - routed, ECO with the tap trim, GDS, whole sign-off (see r18.rst)
-     - flow report +4.6 / +124.1
-     - 0 / 0 (flow report)
-     - +30.1 (FF, every mode; flow report)
+     - routed, ECO with the tap trim, GDS, whole sign-off (SIGNOFF PASS)
+     - +8.5 / +128.4 (sign-off); flow report +4.6 / +124.1
+     - 0 / 0 (sign-off)
+     - +20.2 full and compat, +13.2 shift (FF; sign-off)
      - 32,832 (global), 0 after detailed routing
-     - see r18.rst
+     - passed on 190 of 946 windows (sign-off)
      - 49,679 with SRAMs (routed)
      - r18.rst
    * - bank_count

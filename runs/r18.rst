@@ -220,3 +220,22 @@ sign-off does not judge. LVS found no
 open and no short. The sdc, constrained and exceptions checks passed (32, 26
 and 3 items). The row ``xch:clocks`` was then
 removed from ``signoff/pending``.
+
+``make signoff`` again at commit c94e4ea, with the row removed (95 minutes,
+``-j 6``), ended::
+
+    PASS  clocks       24 of 24 items passed, 5570 s
+    PASS  faults       2 of 2 items passed, 78 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS xch: 31 passed; not applicable: antenna, levels, record
+
+It wrote the same figures to ``runs/signoff.csv``. The own clock check failed
+on insertion alone, as before, so the make target exited with an error.
+
+What was not run
+----------------
+
+No release run (``--release``, with the constraint fault planted) was made
+on this layout: it takes about five and a half hours. The trim's effect on
+skew in shift mode was not measured, since the own clock check reads the two
+rate modes only.
