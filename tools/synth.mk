@@ -1,5 +1,6 @@
 BUILD ?= build
 SYNTH_DIR := $(abspath $(BUILD))/synth
+FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_SDC := constraints/xch_flow.sdc
 
