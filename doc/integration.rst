@@ -12,8 +12,9 @@ and the neighbouring blocks must follow.
 
 The sign-off command passes on the present layout, but the clk_core insertion
 misses its limit. Figures below name the run that produced them.
-Run ``r18`` is the present layout, with the RTL of commit bed29ce, and the
-layout of the whole sign-off run at commit 22e1823.
+Run ``r18`` is the layout of release 1.0, with the RTL of commit bed29ce. The
+whole sign-off run read it at commit c94e4ea and the release run at commit
+10e54d1, both with SIGNOFF PASS.
 
 Exchange with the chip
 ----------------------
@@ -539,9 +540,8 @@ clock driver is not counted twice.
 Not checked
 -----------
 
-- The whole sign-off run on run ``r18``'s layout ended with SIGNOFF PASS,
-  but the clk_core insertion above misses its limit, and no release run has
-  been made on this layout.
+- The release run on run ``r18``'s layout ended with SIGNOFF PASS, but the
+  clk_core insertion above misses its limit.
 - Every SRAM timing figure rests on typical-only macro views with twice the
   cells' derate.
 - The rate switch was simulated at RTL only, with zero-delay cells and ideal

@@ -239,7 +239,7 @@ given for the full and compat modes; shift mode is listed where it failed.
      - r14.rst
    * - r18
      - bed29ce
-     - routed, ECO with the tap trim, GDS, whole sign-off (SIGNOFF PASS)
+     - routed, ECO with the tap trim, GDS, whole sign-off and release run (SIGNOFF PASS)
      - +8.5 / +128.4 (sign-off); flow report +4.6 / +124.1
      - 0 / 0 (sign-off)
      - +20.2 full and compat, +13.2 shift (FF; sign-off)

@@ -232,10 +232,26 @@ removed from ``signoff/pending``.
 It wrote the same figures to ``runs/signoff.csv``. The own clock check failed
 on insertion alone, as before, so the make target exited with an error.
 
+Release run
+-----------
+
+``signoff run signoff/xch.toml --release -j 10`` on this layout at commit
+10e54d1 (views, settings and record as at c94e4ea) ran for 234 minutes with
+no other run beside it, 193 of them in the faults check::
+
+    PASS  faults       3 of 3 items passed, 11562 s
+          note: the project is over 3 GB, so its copies lack 131 built files of over 1 MB; a fault's needs = [paths] adds some
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS xch: 32 passed; not applicable: antenna, levels
+
+The three planted faults were caught: the two RTL faults by the bench (the
+relay and compat tests), and the cut clock uncertainty by the constraint
+audit (``uncertainty/full: clk_a setup, clk_core setup: 0.007 ns (above 0 and
+at least 0.027)``). Every other check gave the figures of the whole run above,
+and the record check found all 21 recorded figures equal.
+
 What was not run
 ----------------
 
-No release run (``--release``, with the constraint fault planted) was made
-on this layout: it takes about five and a half hours. The trim's effect on
-skew in shift mode was not measured, since the own clock check reads the two
-rate modes only.
+The trim's effect on skew in shift mode was not measured, since the own
+clock check reads the two rate modes only.
