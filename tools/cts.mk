@@ -4,6 +4,7 @@ CTS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CTS_DIR ?= $(abspath $(or $(BUILD),$(CTS_ROOT)/build))/cts
 CTS_PLACED ?= $(abspath $(or $(BUILD),$(CTS_ROOT)/build))/pnr/results/asap7/xch/base
 CTS_THREADS ?= 4
+CTS_TREE ?= $(CTS_ROOT)/flow/clock_tree.tcl
 CTS_INSERTION_LIMIT ?= 350
 CTS_SKEW_LIMIT ?= 80
 FLOW_HOME ?= /opt/orfs/flow
@@ -13,7 +14,7 @@ CTS_RESULTS = $(CTS_DIR)/results/asap7/xch/base
 CTS_REPORTS = $(CTS_DIR)/reports/asap7/xch/base
 CTS_DB ?= $(CTS_RESULTS)/4_clock.odb
 CTS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CTS_ROOT)/flow/config.mk \
-	WORK_HOME=$(CTS_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CTS_THREADS)
+	WORK_HOME=$(CTS_DIR) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CTS_THREADS) CTS_TREE=$(CTS_TREE)
 cts_print = $$($(CTS_ORFS) print-$(1) | sed 's/^[^:]*: //')
 
 # placed design, copied so that the placement results stay untouched
@@ -21,7 +22,7 @@ $(CTS_RESULTS)/3_place.odb: $(CTS_PLACED)/3_place.odb $(CTS_PLACED)/3_place.sdc
 	@mkdir -p $(CTS_RESULTS)
 	cp $(CTS_PLACED)/3_place.odb $(CTS_PLACED)/3_place.sdc $(CTS_RESULTS)/
 
-$(CTS_RESULTS)/4_clock.odb: $(CTS_RESULTS)/3_place.odb $(CTS_ROOT)/flow/clock_tree.tcl $(CTS_ROOT)/flow/cts_trial.tcl
+$(CTS_RESULTS)/4_clock.odb: $(CTS_RESULTS)/3_place.odb $(CTS_TREE) $(CTS_ROOT)/flow/cts_trial.tcl
 	$(CTS_ORFS) run OPENROAD_EXE=$(CTS_EXE) RUN_SCRIPT=$(CTS_ROOT)/flow/cts_trial.tcl RUN_LOG_NAME_STEM=4_clock
 
 .PHONY: clock-tree clock-insertion clock-cut clock-image
@@ -31,12 +32,12 @@ clock-tree: $(CTS_RESULTS)/4_clock.odb
 # views are typical only, so the typical corner takes them as they are.
 clock-insertion: $(CTS_DB)
 	@mkdir -p $(CTS_REPORTS)
-	python3 $(CTS_ROOT)/scripts/clock_insertion.py --tool $(CTS_EXE) --db $< --threads $(CTS_THREADS) \
+	PLATFORM_DIR=$(call cts_print,PLATFORM_DIR) python3 $(CTS_ROOT)/scripts/clock_insertion.py --tool $(CTS_EXE) --db $< --threads $(CTS_THREADS) \
 		--sdc full=$(CTS_ROOT)/constraints/xch_full.sdc --sdc compat=$(CTS_ROOT)/constraints/xch_compat.sdc \
 		--libs "slow=$(call cts_print,SLOW_LIB_FILES)" \
 		--libs "typ=$(call cts_print,TC_NLDM_LIB_FILES) $(call cts_print,ADDITIONAL_LIBS)" \
 		--libs "fast=$(call cts_print,FAST_LIB_FILES)" \
-		--rc $(call cts_print,PLATFORM_DIR)/setRC.tcl \
+		--rc $(or $(CTS_RC),$(call cts_print,PLATFORM_DIR)/setRC.tcl) \
 		--insertion-limit $(CTS_INSERTION_LIMIT) --skew-limit $(CTS_SKEW_LIMIT) \
 		> $(CTS_REPORTS)/clock_insertion.txt; status=$$?; cat $(CTS_REPORTS)/clock_insertion.txt; exit $$status
 
