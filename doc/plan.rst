@@ -163,6 +163,29 @@ A trial tree on the first placement must read at most 330 ps at SS with the
 late derate before the outline is frozen. If it does not, the floorplan is changed (a second trunk branch
 along the south edge to the link band, for example), never the cap.
 
+The budget did not hold. On run ``r18``'s placement the committed tree reads
+393.2 ps at its latest sink on estimates (386.9 ps routed), stage by stage as
+follows (run record *Clock tree trials*, trial 5):
+
+=========================================  ============
+stage                                      SS, derated (ps)
+=========================================  ============
+clock pin and mux                          47.4
+two lines to the central band's feed       126.7
+spine, 198 um with 12 taps                 104.3
+tap                                        54.7
+mid                                        24.3
+leaf (clock gate copy)                     35.8
+total                                      393.2
+=========================================  ============
+
+Lines and spine take 231 ps where the budget gave the trunk and split 150 ps,
+because a BUFx16f stage costs 24 to 31 ps at SS, so a repeated line costs
+about 0.39 ps per um, and the least-width wire of an unrepeated 200 um piece
+costs about as much. Summed from these figures, the northeast band, about
+600 um of wire from the pins, needs about 360 ps with any tree of these cells
+and three fanout stages. The insertion target therefore stays open.
+
 Skew must stay within 80 ps over every clk_core sink, which is 9% of the clk_a
 period. The SRAM clock pins are taken from an earlier point on their tap, 30 to
 40 ps ahead of the flops around them. This meets the 50 ps hold time at the

@@ -4,7 +4,7 @@ read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(RESULTS_DIR)/3_place.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-source [file join [file dirname [info script]] clock_tree.tcl]
+source $::env(CTS_TREE)
 
 # The flow's clock stage keeps both trees as they stand.
 clock_tree_synthesis -keep_tree -apply_ndr none

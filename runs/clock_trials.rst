@@ -227,3 +227,119 @@ What follows for the tree: the lines and spines must be sized for single
 width (shorter repeater spacing or larger drivers), or routed at a width the
 vias can serve, and the north spine nets need their route or their taps
 moved so that they stop detouring. Neither has been tried.
+
+Trial 5: no mid level, with repeated lines and spine buffers
+------------------------------------------------------------
+
+Trial 4 left one combination untried: taps that drive the leaves directly
+together with feed and spine nets repeated so that no long net carries taps.
+Trial 5 (``flow/clock_tree_t5.tcl``) builds it on run ``r18``'s placement. Lines are repeated at most 130 um apart, and each band is
+fed at half height, where two BUFx16f heads drive a 190 um spine net each.
+That net carries about five BUFx24 spine buffers, each at the centre of a
+run of at most 8 taps within 60 um. The 288 BUFx24 taps sit on the band
+axes, each with at most 12 leaves within 70 um, and the clock gate copies are
+ICGx5 (the same 2.2 fF clock input as ICGx4, a little more drive). Lockup
+latches hang on the nearest tap, and each SRAM on a BUFx12f of its own on the
+nearest tap, as in the committed tree.
+
+The trees were built with ``make clock-tree CTS_TREE=flow/clock_tree_t5.tcl``
+(``CTS_PLACED`` at run ``r18``'s placement, 4 threads) and read with ``make
+clock-insertion CTS_RC=scripts/clock_estimate_rc.tcl`` and
+``scripts/clock_path.tcl``, at SS with the late derate on placement
+estimates, every clock net priced at M6 and least width. Two variants of
+trial 5 were read the same way, from copies of its script that were not
+kept: a fishbone, whose 213 taps hang directly on spines repeated every 50
+um, and ICGx8DC gate copies on groups of 32 registers within 40 um, with at
+most 8 leaves a tap.
+
+.. list-table:: estimates, full mode (ps)
+   :header-rows: 1
+
+   * - tree
+     - latest
+     - earliest
+     - skew
+     - compat latest
+     - tree cells
+   * - committed
+     - 393.2
+     - 268.8
+     - 124.4
+     - 389.8
+     - 2,945
+   * - trial 5
+     - 388.3
+     - 273.6
+     - 114.8
+     - 384.9
+     - 2,778
+   * - fishbone
+     - 452.2
+     - 239.9
+     - 212.3
+     - 448.8
+     - 2,686
+   * - ICGx8DC leaves
+     - 405.9
+     - 273.9
+     - 132.1
+     - 402.5
+     - 2,373
+
+The committed tree's 393.2 ps equals the first round of run ``r16``'s tap
+balance, and run ``r18``'s own tree stage reads 391.2 ps on estimates
+against 386.9 ps routed. A trial copy of the flow ran trial 5 through the tap
+balance and the repair after the tree: 388.4 ps latest and 73.9 ps of skew,
+with 127 pad buffers (run ``r18``'s tree stage: 391.2 ps and 73.0 ps, with
+32).
+
+.. list-table:: latest sink, cell / wire delay (ps)
+   :header-rows: 1
+
+   * - stage
+     - trial 5 (a relay read register, east band)
+     - committed (a fabric-out register, central band)
+   * - clock pin, mux
+     - 12.7, 34.0 / 0.5
+     - 12.7, 34.2 / 0.5
+   * - lines
+     - 23.5 / 25.9, 30.8 / 19.3, 28.6 / 21.8 (three of 130 um)
+     - 23.8 / 24.8, 32.3 / 45.8 (two of 200 um)
+   * - spine
+     - head 29.5 / 42.6, spine buffer 42.7 / 3.2
+     - 35.8 / 68.5 (198 um, 12 taps)
+   * - tap
+     - 29.9 / 7.2
+     - 48.9 / 5.8
+   * - mid
+     - none
+     - 23.1 / 1.2
+   * - leaf
+     - 34.1 / 2.1 (ICGx5)
+     - 33.9 / 1.9 (ICGx4)
+   * - sink
+     - 388.3
+     - 393.2
+
+The repeated lines bought nothing: a BUFx16f stage costs 24 to 31 ps at SS,
+so 130 um pieces cost 0.39 ps per um against 0.40 ps per um for 200 um
+pieces. Nor does removing the mids remove a stage. A tap stays near 30 ps
+only up to about 8 to 12 leaves, so 288 taps are needed, and hung directly on
+the spines (the fishbone) they make every 50 um of spine cost 43 to 48 ps.
+The spine buffers that serve them restore the fourth level, and from the
+spine to the register trial 5 costs 119.2 ps against 117.3 ps. It gained 22
+ps in the central band, whose committed spine carried 12 taps and gave them
+a 208 ps slew, but the east band, 597 um of wire from the clock pins, was
+already near its floor and now sets the insertion. Larger gate copies
+(ICGx8DC) cut the leaf from 34 to 28 ps, but each tap then drove 50 ps.
+
+Summed from these pieces, the east band costs 46.6 ps to the mux output,
+about 0.39 ps per um over the 530 um to its last spine buffer, and about 112
+ps in three fanout stages with sharp edges: about 364 ps on estimates, or
+360 ps routed. By this sum, which was added up and not built, a tree of
+these cells and layers fed from the southwest pins stays above 350 ps at the
+northeast band. Trial 5 is not in the flow.
+
+Trial 5 was not routed, and was read at SS only, with no timing of setup or
+hold, since its estimate was far from the 340 ps that would have justified a
+layout.

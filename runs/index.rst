@@ -247,6 +247,16 @@ given for the full and compat modes; shift mode is listed where it failed.
      - passed on 190 of 946 windows (sign-off)
      - 49,679 with SRAMs (routed)
      - r18.rst
+   * - clock trial 5
+     - bed29ce
+     - clk_core tree without mids on r18's placement, estimates only (388.3 ps latest against 393.2 ps)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - clock_trials.rst
    * - bank_count
      - 3d64369
      - synthesis only, at NUM_BANKS 6, 7 and 8
