@@ -26,11 +26,11 @@
 # 54.9 ps there was 39.2 ps in the flow's own reading.
 #
 # Arrivals come from placement estimates with every clock net priced at
-# balance_layer and at the least width, since the router writes the lines and
-# spines at least width whatever their rule (runs/clock_trials.rst, "Routed
-# wires of the upper tree"). Priced so, run r13's placed tree read within
-# 3.7 ps of its routed and extracted arrivals on average over the taps (6.6 ps
-# standard deviation). Each tap's figures go to the log, before and after.
+# balance_layer, the lines and spines at their rule's width. Priced so, run
+# r19's placed tree read 283.2 ps at its latest sink and 232.4 ps at its
+# earliest, against 317.1 ps and 257.5 ps routed and extracted: the
+# estimate is early by about 30 ps on every tap, and its skew within 9 ps.
+# Each tap's figures go to the log, before and after.
 
 set balance_skew 66.0
 set balance_port_spread 60.0
@@ -64,16 +64,7 @@ proc balance_pad {tap_name index} {
   $input connect $net
 }
 
-# price the clock nets as routed: one layer, least width
-set balance_block [ord::get_db_block]
-set balance_rules {}
-foreach net [$balance_block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend balance_rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
+# price the clock nets on one layer
 set_wire_rc -layer $balance_layer
 
 tap_find_port_registers
@@ -124,9 +115,6 @@ foreach row [tap_table $taps] {
   puts "clock balance: after [tap_row $row] pads $count"
 }
 
-# the rules and the platform's wire prices back as they were
-foreach {net rule} $balance_rules {
-  $net setNonDefaultRule $rule
-}
+# the platform's wire prices back
 source $::env(PLATFORM_DIR)/setRC.tcl
 

@@ -405,9 +405,11 @@ foreach feed $feeds {
 }
 
 # wide wires for lines and spines
-# Lines and spines run on M6 and M7 at twice the width and spacing, which
-# halves their resistance and keeps neighbours off them.
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# Lines and spines run on M6 and M7 at 0.16 um, a fifth of the least width's
+# resistance, with the 0.072 um spacing that the kit sets for wide wires.
+# The kit's width table allows only 0.032, 0.16, 0.288 um and up on these
+# layers, so a rule at twice the least width was routed at the least width.
+create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(line_\d+_\d+|spine_\d+_\w+)$} [$inst getName]]} {
