@@ -141,6 +141,13 @@ $(ECO_RESULTS)/6_final.gds: $(ROUTE_STAMPS)/6_eco_gds.sum
 
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.odb ;
 
+# The flow's final timing of the block as handed off, on its own extraction,
+# which prices the lines' and spines' wide rule: every mode and corner read,
+# no negative worst or total slack.
+.PHONY: timing-final-check
+timing-final-check: $(ECO_REPORTS)/6_timing.rpt
+	awk -v expected_sessions=$(words $(foreach mode,$(ROUTE_MODES),$(ROUTE_CORNERS))) -f $(PNR_ROOT)/tools/timing_check.awk $<
+
 # the block as handed off: the variant eco
 FINAL_VARIANT = eco
 FINAL_RESULTS = $(ECO_RESULTS)
