@@ -41,10 +41,12 @@ unit-picture:
 
 # The whole sign-off: the block from synthesis to GDS through the timing ECO,
 # the project's own checks of the targets that the sign-off command does not
-# measure, then every check of the sign-off command. Each own check runs
+# measure, then every check of the sign-off command. The flow's own timing is
+# among the own checks, since the sign-off extraction prices the clock lines'
+# wide rule at the least width. Each own check runs
 # whatever the others give; the target fails if any of them or the sign-off
 # run fails. Reports are in $(BUILD)/own-checks and $(BUILD)/signoff/xch.
-OWN_CHECKS = own-floorplan own-slvt own-clock own-scan
+OWN_CHECKS = own-floorplan own-slvt own-clock own-timing own-scan
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 
@@ -60,6 +62,10 @@ own-slvt: gds
 own-clock: gds
 	@mkdir -p $(BUILD)/own-checks
 	$(MAKE) --no-print-directory clock-insertion-final 2>&1 | tee $(BUILD)/own-checks/clock_insertion.txt; exit $${PIPESTATUS[0]}
+
+own-timing: gds
+	@mkdir -p $(BUILD)/own-checks
+	$(MAKE) --no-print-directory timing-final-check 2>&1 | tee $(BUILD)/own-checks/flow_timing.txt; exit $${PIPESTATUS[0]}
 
 own-scan: gds
 	@mkdir -p $(BUILD)/own-checks

@@ -10,11 +10,13 @@ edge. The behaviour of every port is specified in
 pins are, how the block is timed, and the sequences that the system software
 and the neighbouring blocks must follow.
 
-The sign-off command passes on the present layout, but the clk_core insertion
-misses its limit. Figures below name the run that produced them.
-Run ``r18`` is the layout of release 1.0, with the RTL of commit bed29ce. The
-whole sign-off run read it at commit c94e4ea and the release run at commit
-10e54d1, both with SIGNOFF PASS.
+The present layout is run ``r19``, with the RTL of commit bed29ce. It meets
+every target on the flow's extraction. The sign-off command prices the wires
+of the clk_core lines' wide rule at the least width, and in its reading the
+full-rate port skew and the hold of some ring-to-core paths in shift miss,
+so the layout is not signed off. Release 1.0 is run ``r18``'s layout, which
+passed the sign-off command but missed the insertion limit. Figures below
+name the run that produced them.
 
 Exchange with the chip
 ----------------------
@@ -158,7 +160,7 @@ Supply pins
 
 The supply mesh has M8 and M9 straps 1.6 um wide. The M9 straps run north to
 south over the whole core height and are the block's VDD and VSS pins. VDD and
-VSS alternate, each rail repeating every 5.2 um. Run ``r18`` found 40 VDD and
+VSS alternate, each rail repeating every 5.2 um. Run ``r19`` found 40 VDD and
 41 VSS pin shapes on M9. The block draws no supply ring. M8 and M9 carry the
 block's mesh, and the LEF abstract blocks every layer that the block uses, so
 no chip wiring passes over it.
@@ -192,15 +194,16 @@ Insertion and skew
 
 The link layer matches the block's clk_core insertion, so that both sides of
 each link are clocked together. The insertion limit is 350 ps at SS with the
-late derate, in both rate modes. The figures below are those of run ``r18``'s
+late derate, in both rate modes. The figures below are those of run ``r19``'s
 final layout, measured on its final extraction with ``make
-clock-insertion-final``, and its port skew as read by the whole sign-off run.
+clock-insertion-final``, port skew included.
 
 Insertion is the latest arrival of the rising edge over all clk_core sinks,
 from the clock pins and through the mux, with the constraints' derates. Skew
 is the spread over every sink, SRAM clock pins included. Port skew is the
-largest distance of a port register's clock arrival from the mean arrival
-over all port registers, as read by the sign-off clocks check.
+largest distance of a port register's clock arrival, at the midpoint of its
+early and late arrival, from their mean. The sign-off clocks check reads 53.7
+ps at full SS on its own extraction, which prices the lines at least width.
 
 .. list-table::
    :header-rows: 1
@@ -215,46 +218,46 @@ over all port registers, as read by the sign-off clocks check.
      - run
    * - full
      - SS
-     - 386.9
-     - 315.7
-     - 71.2
-     - 29.8, mean arrival 335.7
-     - r18
+     - 317.1
+     - 257.5
+     - 59.6
+     - 19.7, mean arrival 266.9
+     - r19
    * - full
      - TT
-     - 330.0
-     - 257.8
-     - 72.2
-     - 29.9, mean arrival 278.7
-     - r18
+     - 246.7
+     - 196.5
+     - 50.2
+     - 16.8, mean arrival 206.6
+     - r19
    * - full
      - FF
-     - 299.7
-     - 222.1
-     - 77.6
-     - 31.9, mean arrival 249.3
-     - r18
+     - 211.3
+     - 164.5
+     - 46.8
+     - 15.4, mean arrival 175.2
+     - r19
    * - compat
      - SS
-     - 386.4
-     - 313.9
-     - 72.5
-     - 29.8, mean arrival 334.0
-     - r18
+     - 315.0
+     - 255.4
+     - 59.6
+     - 19.7, mean arrival 264.6
+     - r19
    * - compat
      - TT
-     - 329.5
-     - 256.4
-     - 73.1
-     - 29.9, mean arrival 277.2
-     - r18
+     - 245.1
+     - 194.9
+     - 50.2
+     - 16.8, mean arrival 204.8
+     - r19
    * - compat
      - FF
-     - 299.4
-     - 220.9
-     - 78.5
-     - 31.9, mean arrival 248.0
-     - r18
+     - 209.9
+     - 163.1
+     - 46.8
+     - 15.4, mean arrival 173.6
+     - r19
    * - limit
      -
      - 350 at SS
@@ -263,11 +266,10 @@ over all port registers, as read by the sign-off clocks check.
      - 44.4 full, 57.1 compat
      -
 
-The insertion misses its limit on this layout, and the skew and port skew
-meet theirs. The latest sink is a scan lockup latch (``scan_lockup_13_7``),
-within 3 ps of the fabric-out registers behind their clock gate copies. The
-fabric band's taps near the mux carry LVT and RVT buffers, which delay them to
-within the skew limit of the rest.
+Insertion, skew and port skew meet their limits on this layout. The latest
+sink at SS is a bank write-data register behind its clock gate copy, in the
+central band. The falling edge, on which the lockup latches act, arrives
+up to 338.5 ps at SS.
 
 Port timing
 -----------
@@ -328,10 +330,14 @@ raw reset reaches its synchronizers within one clk_core period, and
 periods, which includes the output's own budget. ``ring_rst_n`` gates
 ``ring_out_valid`` within one ring period in the same way.
 
-Sign-off timing on run ``r18`` meets every setup and hold check in the
-three modes, at SS, TT and FF: setup +8.5 ps (``fab_in_tvalid`` into a
-fabric-in clock gate enable, full SS) and hold +13.2 ps (a ring register into
-its synchronizer, shift FF) at the worst.
+The flow's final timing on run ``r19`` meets every setup and hold check in
+the three modes at SS and FF: setup +32.5 ps (full SS) and hold +24.5 ps
+(shift FF) at the worst. Sign-off timing reads setup +43.1 ps (``fab_out_tready``
+into ``u_fabric_out.stored_q[0]``, full SS), and hold met in every mode and
+corner but shift at FF, where 166 paths from ring registers into core
+synchronizers read down to -27.8 ps, because its extraction has clk_core
+arrive up to 59 ps late. The flow's timing reads +33.6 ps on the worst of
+them.
 
 Frames and alignment
 --------------------
@@ -469,7 +475,7 @@ core tree.
 The clock mux's own flops are outside the chains by design. Each reset and
 power-on synchronizer pair shifts as a scan cell of its own, through a gate on
 its first stage's D pin, since the kit has no scan flop with asynchronous set
-and reset. In run ``r18`` the chains hold 1,421 to 1,422 flops each, every
+and reset. In run ``r19`` the chains hold 1,421 to 1,422 flops each, every
 register but the clock mux's own is in a chain, and every chain shifted its
 pattern in a simulation of the routed netlist. Each chain opens and ends on
 clk_core's registers, with its ring registers, where it has any, in one run
@@ -489,9 +495,9 @@ level, so the chip adds its own drop from the bumps to the M9 pins on top.
 =======================  =====================  =======  =====
 figure                   result                 limit    run
 =======================  =====================  =======  =====
-static IR drop, VDD      0.63%                  2.5%     r18
-static IR drop, VSS      0.63%                  2.5%     r18
-power at full rate       207.2 mW               none     r18
+static IR drop, VDD      0.63%                  2.5%     r19
+static IR drop, VSS      0.63%                  2.5%     r19
+power at full rate       207.2 mW               none     r19
 =======================  =====================  =======  =====
 
 The power figure is that of the sign-off power check at the full rate, with
@@ -506,9 +512,11 @@ Hand-off views
 view-check`` holds the timing models and the abstract against the layout.
 The LEF abstract and the nine timing models, compressed, are kept in the
 repository under ``views/``, and sign-off compares them with the ones that it
-rebuilds. The other views are build products. On run ``r18`` the check
-compared 1,008 figures with six misses, in each of which the model is the
-more pessimistic: up to 6 ps more hold at ``ring_in_valid`` in shift.
+rebuilds. The other views are build products. On run ``r19`` the check
+compared 1,008 figures with nine misses. In six the model is the more
+pessimistic, with up to 6 ps more hold at ``ring_in_valid`` in shift. In
+three, the falling hold of ``ring_in_data[0]`` at TT, the model asks for
+1.3 ps less hold than the block needs.
 
 .. list-table::
    :header-rows: 1
@@ -540,8 +548,10 @@ clock driver is not counted twice.
 Not checked
 -----------
 
-- The release run on run ``r18``'s layout ended with SIGNOFF PASS, but the
-  clk_core insertion above misses its limit.
+- Run ``r19`` is not signed off: the sign-off extraction misprices its wide
+  clock wires, and its port skew and shift hold at FF rest on the flow's
+  extraction. No release run was made on it. Release 1.0 (run ``r18``)
+  passed the sign-off command and missed the insertion limit.
 - Every SRAM timing figure rests on typical-only macro views with twice the
   cells' derate.
 - The rate switch was simulated at RTL only, with zero-delay cells and ideal
@@ -549,7 +559,7 @@ Not checked
 - Scan capture with ``scan_en`` low was never simulated.
 - The IR figure is static only. Drop from the bumps to the M9 pins, and the
   bump plan itself, belong to the chip.
-- Sign-off DRC ran on 190 of the die's 946 windows (run ``r18``), and
-  290,296 markers in 14 rules that stock blocks break too were not judged.
+- Sign-off DRC ran on 190 of the die's 946 windows (run ``r19``), and
+  281,277 markers in 14 rules that stock blocks break too were not judged.
   Sign-off LVS traced the metal and vias to the cells' pins, with the SRAMs
   as their LEF pins, and extracted no device.

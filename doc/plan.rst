@@ -127,16 +127,20 @@ differs from this: a line of repeaters runs from the mux along the south edge
 and up the axis of each of the four logic bands to a feed at half height,
 each feed drives a spine up and one down its band's axis, and the spines
 carry taps, mid buffers and leaf buffers or clock gate copies, so that the
-latest sink is seven cells from the clock pin. The router draws these lines at the
-least width, so no wide rule is used. The stage delays and the trials of
-other structures are in the run record *Clock tree trials*. Clock buffers are SLVT,
-and clock gates sit at the leaves, where they add no stage. The taps near
-each feed reach their sinks early, so two steps hold the skew. After the tree
-is built, pad buffers go between the spine and each early tap, on placement
-estimates (run record *Runs r14 to r17*). On the routed block, before the
-timing ECO, each tap still early at SS or FF has its tap buffer, then its mid
-buffers, swapped to LVT and then RVT, which delays it without moving a wire
-(run record *Run r18*). The farthest sinks
+latest sink is seven cells from the clock pin. Lines and spines are routed
+0.16 um wide on M6 and M7 with 0.072 um spacing. The kit's width table on
+these layers allows 0.032 um and then 0.16 um, so the double width of the
+first plan could not be drawn, and the router wrote it at the least width
+(run record *Run r19*). The stage delays and the trials of other structures
+are in the run record *Clock tree trials*. Clock buffers are SLVT, and clock
+gates sit at the leaves, where they add no stage. The taps near each feed
+can reach their sinks early, so two steps are kept to hold the skew. After
+the tree is built, pad buffers go between the spine and each tap that is
+early on placement estimates (run record *Runs r14 to r17*). On the routed
+block, before the timing ECO, each tap still early at SS or FF has its tap
+buffer, then its mid buffers, swapped to LVT and then RVT, which delays it
+without moving a wire (run record *Run r18*). With the wide lines, neither
+step finds an early tap on run ``r19``. The farthest sinks
 are the link band's registers at the northeast corner, about 630 um of
 Manhattan wire from the pins. Background on tree topology and on skew from
 distant drivers is in *Clock skew and signal reflection* (part 2, Clock
@@ -163,28 +167,27 @@ A trial tree on the first placement must read at most 330 ps at SS with the
 late derate before the outline is frozen. If it does not, the floorplan is changed (a second trunk branch
 along the south edge to the link band, for example), never the cap.
 
-The budget did not hold. On run ``r18``'s placement the committed tree reads
-393.2 ps at its latest sink on estimates (386.9 ps routed), stage by stage as
-follows (run record *Clock tree trials*, trial 5):
+On run ``r19``'s routed and extracted layout the latest sink reads 317.1 ps,
+stage by stage as follows (run record *Run r19*):
 
 =========================================  ============
 stage                                      SS, derated (ps)
 =========================================  ============
-clock pin and mux                          47.4
-two lines to the central band's feed       126.7
-spine, 198 um with 12 taps                 104.3
-tap                                        54.7
-mid                                        24.3
-leaf (clock gate copy)                     35.8
-total                                      393.2
+clock pin and mux                          44.1
+two lines to the central band's feed       96.3
+spine, 198 um with 12 taps                 65.2
+tap                                        47.1
+mid                                        24.6
+leaf (clock gate copy)                     39.8
+total                                      317.1
 =========================================  ============
 
-Lines and spine take 231 ps where the budget gave the trunk and split 150 ps,
-because a BUFx16f stage costs 24 to 31 ps at SS, so a repeated line costs
-about 0.39 ps per um, and the least-width wire of an unrepeated 200 um piece
-costs about as much. Summed from these figures, the northeast band, about
-600 um of wire from the pins, needs about 360 ps with any tree of these cells
-and three fanout stages. The insertion target therefore stays open.
+Lines and spine take 161.5 ps against the 157.5 ps that the budget gives the
+trunk and split with the derate, and the three fanout stages 111.5 ps
+against 115.5 ps. At the least width the same lines and spine took 231 ps
+(run ``r18``, 386.9 ps routed), since a repeated line then cost about 0.39
+ps per um at SS. The 0.16 um wire has a fifth of that resistance, and the
+buffers that drive it are 5 to 7 ps slower for its larger capacitance.
 
 Skew must stay within 80 ps over every clk_core sink, which is 9% of the clk_a
 period. The SRAM clock pins are taken from an earlier point on their tap, 30 to

@@ -343,3 +343,13 @@ northeast band. Trial 5 is not in the flow.
 Trial 5 was not routed, and was read at SS only, with no timing of setup or
 hold, since its estimate was far from the 340 ps that would have justified a
 layout.
+
+Outcome
+-------
+
+The floor above assumed lines and spines at the least width. The cause of
+that width was found after trial 5: the kit's width table on M6 and M7 has
+no 0.064 um entry, so the router could not draw the 2x rule. Run ``r19``
+gives the committed tree a 0.16 um rule, the next legal width, and its
+routed insertion is 317.1 ps with 59.6 ps of skew at SS (run record *Run
+r19*). The trials above keep their figures, all at the least width.

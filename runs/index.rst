@@ -257,6 +257,16 @@ given for the full and compat modes; shift mode is listed where it failed.
      - not routed
      - not recorded
      - clock_trials.rst
+   * - r19
+     - bed29ce
+     - lines and spines 0.16 um wide; routed, ECO, GDS, whole sign-off (SIGNOFF FAIL: slack and clocks, both from the sign-off extraction's pricing of the wide rule)
+     - +43.1 / +163.0 (sign-off); flow report +32.5 / +151.9
+     - 0 / 0 (sign-off)
+     - flow report +27.2 full, +26.9 compat, +24.5 shift (FF); sign-off -27.8 shift FF
+     - 30,278 (global), 0 markers after detailed routing
+     - passed on 190 of 946 windows (sign-off)
+     - 49,434 with SRAMs (routed)
+     - r19.rst
    * - bank_count
      - 3d64369
      - synthesis only, at NUM_BANKS 6, 7 and 8

@@ -209,3 +209,29 @@ tolerance agree here. The clk_core latency that the models give, without
 derates, is 351.93 ps at full SS, 350.57 ps at compat SS and 377.78 ps in
 shift at SS, equal to the block's. The abstract's size and all 3,331 pins
 agree with the DEF.
+
+Run r19
+-------
+
+``make views`` wrote the views from run ``r19``'s final layout
+(``6_final.odb`` sha256 0952351a8b221f91) at commit 03d5fc9, and ``make
+views-commit`` replaced the nine kept models (8.7 to 9.0 MB each, 18.5 MB
+compressed together). The abstract equals the kept ``views/xch.lef`` byte
+for byte.
+
+``make view-check`` compared 1,008 figures with nine misses. Six are the
+``ring_in_valid`` holds in shift seen since run ``r12``, with the model the
+more pessimistic by 2.59 to 6.04 ps. Three are new, at the falling hold of
+``ring_in_data[0]`` at TT in every mode, where the model is 1.30 ps the more
+optimistic, 0.06 ps past the check's tolerance::
+
+  MISS  full TT ring ring_in_data[0] hold fall  model -49.82  block -48.52  difference -1.30
+  MISS  shift SS ring ring_in_valid hold fall  model 96.95  block 90.91  difference +6.04
+
+The ring's port budget is 4.5 ns, so the 1.3 ps does not change the
+integration of the ring, but a chip that times ``ring_in_data[0]`` from the
+TT model is told 1.3 ps less hold than the block needs. The cause was not
+looked for. The clk_core latency that the models give, without derates, is
+287.30 ps at full SS, 285.92 ps at compat SS and 313.12 ps in shift at SS,
+equal to the block's. The abstract's size and all 3,331 pins agree with the
+DEF.

@@ -4,7 +4,11 @@
 Insertion is the latest arrival, at the late derate, of the clock edge on
 which each clk_core sink acts (registers and SRAM clock pins), counted from
 the clock pins at the corner with the mux included. Skew is the spread of
-those arrivals over every sink in one corner and mode. Each corner and mode
+those arrivals over every sink in one corner and mode. Port skew is the
+largest distance of a register on a clk_core data port's path from the mean
+of all such registers, each at the midpoint of its early and late arrival;
+it stands in for the sign-off clocks check, whose extraction prices the
+lines' wide rule at the least width. Each corner and mode
 is read in a session of its own. The run fails when a figure is over its
 limit or when anything cannot be read.
 """
@@ -17,7 +21,8 @@ import sys
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_insertion.tcl")
 LINE = re.compile(r"^clock_insertion corner=(\S+) sinks=(\d+) insertion=(\S+) earliest=(\S+) "
-                  r"skew=(\S+) other_edge=(\S+) latest_pin=(\S+) earliest_pin=(\S+)$")
+                  r"skew=(\S+) other_edge=(\S+) latest_pin=(\S+) earliest_pin=(\S+) port_registers=(\d+) "
+                  r"port_mean=(\S+) port_skew=(\S+) port_skew_register=(\S+) period=(\S+)$")
 
 
 def pairs(values, what):
@@ -55,6 +60,11 @@ def measure(args, mode, sdc, corner, libs):
         "other_edge": float(match.group(6)),
         "latest_pin": match.group(7),
         "earliest_pin": match.group(8),
+        "port_registers": int(match.group(9)),
+        "port_mean": float(match.group(10)),
+        "port_skew": float(match.group(11)),
+        "port_skew_register": match.group(12),
+        "period": float(match.group(13)),
     }, None
 
 
@@ -69,6 +79,8 @@ def main():
     parser.add_argument("--rc", required=True, help="script that sets the layer and wire RC for estimates")
     parser.add_argument("--insertion-limit", type=float, default=350.0, help="ps (default: 350)")
     parser.add_argument("--skew-limit", type=float, default=80.0, help="ps (default: 80)")
+    parser.add_argument("--port-skew-percent", type=float, default=5.0,
+                        help="largest distance of a port register from their mean, in percent of the period (default: 5)")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds for each session")
     args = parser.parse_args()
@@ -89,10 +101,12 @@ def main():
             else:
                 results.append(result)
 
-    print(f"{'mode':8} {'corner':7} {'sinks':>6} {'insertion':>10} {'earliest':>9} {'skew':>6} {'other edge':>10}  latest sink")
+    print(f"{'mode':8} {'corner':7} {'sinks':>6} {'insertion':>10} {'earliest':>9} {'skew':>6} {'other edge':>10} "
+          f"{'ports':>6} {'port mean':>9} {'port skew':>9}  latest sink")
     for result in results:
         print(f"{result['mode']:8} {result['corner']:7} {result['sinks']:6d} {result['insertion']:10.1f} "
-              f"{result['earliest']:9.1f} {result['skew']:6.1f} {result['other_edge']:10.1f}  {result['latest_pin']}")
+              f"{result['earliest']:9.1f} {result['skew']:6.1f} {result['other_edge']:10.1f} "
+              f"{result['port_registers']:6d} {result['port_mean']:9.1f} {result['port_skew']:9.1f}  {result['latest_pin']}")
 
     misses = []
     counts = {result["sinks"] for result in results}
@@ -103,6 +117,10 @@ def main():
         if result["insertion"] > args.insertion_limit:
             misses.append(f"{where}: insertion {result['insertion']:.1f} ps over {args.insertion_limit:g} ps "
                           f"at {result['latest_pin']}")
+        port_limit = args.port_skew_percent / 100 * result["period"]
+        if result["port_skew"] > port_limit:
+            misses.append(f"{where}: port skew {result['port_skew']:.1f} ps over {port_limit:.1f} ps "
+                          f"at {result['port_skew_register']}")
         if result["skew"] > args.skew_limit:
             misses.append(f"{where}: skew {result['skew']:.1f} ps over {args.skew_limit:g} ps "
                           f"({result['earliest_pin']} to {result['latest_pin']})")
@@ -112,8 +130,8 @@ def main():
         print(f"FAIL {miss}")
     if errors or misses:
         return 1
-    print(f"PASS insertion within {args.insertion_limit:g} ps and skew within {args.skew_limit:g} ps "
-          f"in {len(results)} sessions")
+    print(f"PASS insertion within {args.insertion_limit:g} ps, skew within {args.skew_limit:g} ps "
+          f"and port skew within {args.port_skew_percent:g}% of the period in {len(results)} sessions")
     return 0
 
 

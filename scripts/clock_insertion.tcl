@@ -114,6 +114,58 @@ if {$sinks == 0} {
   fail "no clk_core sink"
 }
 
-puts [format "clock_insertion corner=%s sinks=%d insertion=%.1f earliest=%.1f skew=%.1f other_edge=%.1f latest_pin=%s earliest_pin=%s" \
+# port registers
+# A register on a path from or to a data port of clk_core takes the midpoint
+# of its early and late arrival, and the figure is its largest distance from
+# the mean over all of them.
+set clock_ports [get_ports {clk_*}]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $clock_ports $port] < 0 && ![string match *_rst_n [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+array set core_registers {}
+foreach edge {rise fall} {
+  foreach pin [all_registers -clock clk_core -${edge}_clock clk_core -clock_pins] {
+    set core_registers([get_full_name [get_cells -of_objects $pin]]) [list $pin $edge]
+  }
+}
+array set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[catch {get_cells -of_objects $pin} inst] || $inst eq ""} {
+    continue
+  }
+  set name [get_full_name $inst]
+  if {[info exists core_registers($name)]} {
+    set port_registers($name) $core_registers($name)
+  }
+}
+if {[array size port_registers] == 0} {
+  fail "no port register"
+}
+set total 0.0
+array set middle {}
+foreach name [array names port_registers] {
+  lassign $port_registers($name) pin edge
+  set late_arrival [get_property $pin arrival_max_$edge]
+  set early_arrival [get_property $pin arrival_min_$edge]
+  if {![string is double -strict $early_arrival] || abs($early_arrival) > 1e6} {
+    fail "no early $edge arrival at [get_full_name $pin]"
+  }
+  set middle($name) [expr {($late_arrival + $early_arrival) / 2 - $offset($edge)}]
+  set total [expr {$total + $middle($name)}]
+}
+set mean [expr {$total / [array size port_registers]}]
+set port_skew ""
+foreach name [array names middle] {
+  set gap [expr {abs($middle($name) - $mean)}]
+  if {$port_skew eq "" || $gap > [lindex $port_skew 0]} {
+    set port_skew [list $gap $name]
+  }
+}
+
+puts [format "clock_insertion corner=%s sinks=%d insertion=%.1f earliest=%.1f skew=%.1f other_edge=%.1f latest_pin=%s earliest_pin=%s port_registers=%d port_mean=%.1f port_skew=%.1f port_skew_register=%s period=%.1f" \
   $corner $sinks [lindex $late 0] [lindex $early 0] [expr {[lindex $late 0] - [lindex $early 0]}] $other_latest \
-  [lindex $late 1] [lindex $early 1]]
+  [lindex $late 1] [lindex $early 1] [array size port_registers] $mean [lindex $port_skew 0] [lindex $port_skew 1] \
+  [get_property $clock period]]
