@@ -193,7 +193,8 @@ Skew must stay within 80 ps over every clk_core sink, which is 9% of the clk_a
 period. The SRAM clock pins are taken from an earlier point on their tap, 30 to
 40 ps ahead of the flops around them. This meets the 50 ps hold time at the
 SRAM inputs without thousands of hold buffers, and the offset is counted inside
-the 80 ps.
+the 80 ps. On run ``r19`` the lead is 11.5 to 24.5 ps at SS, against the mean of
+the registers within 40 um of each SRAM.
 
 Resets
 ------

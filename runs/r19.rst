@@ -190,4 +190,8 @@ What was not checked
 - Sign-off's hold at full and compat FF reads +1.8 ps in its own reading,
   against +27.2 ps in the flow's. A chip that times the block flat with the
   sign-off extraction will see clk_core up to 59 ps late.
-- The SRAM clock lead was not measured on this tree.
+- The SRAM clock lead was read once, in a session not kept as a script: at
+  SS in the full mode each SRAM's clock pin arrives 11.5 to 24.5 ps ahead of
+  the mean of the registers within 40 um of it, short of the 30 to 40 ps
+  that the plan aims at. Hold into the SRAMs was timed only with their
+  typical views.
