@@ -259,7 +259,7 @@ given for the full and compat modes; shift mode is listed where it failed.
      - clock_trials.rst
    * - r19
      - bed29ce
-     - lines and spines 0.16 um wide; routed, ECO, GDS, whole sign-off (SIGNOFF FAIL: slack and clocks, both from the sign-off extraction's pricing of the wide rule)
+     - lines and spines 0.16 um wide; routed, ECO, GDS, whole sign-off at 2240200 (SIGNOFF FAIL) and at 2a1b627 with the two items pending (SIGNOFF OPEN: slack and clocks, both from the sign-off extraction's pricing of the wide rule)
      - +43.1 / +163.0 (sign-off); flow report +32.5 / +151.9
      - 0 / 0 (sign-off)
      - flow report +27.2 full, +26.9 compat, +24.5 shift (FF); sign-off -27.8 shift FF

@@ -175,6 +175,16 @@ Two own checks stand in, on the flow's extraction, which prices the rule:
   timed on placement estimates), it printed ``FAIL full slow: port skew
   149.7 ps over 44.4 ps`` and exited 1.
 
+With both items listed as pending, ``make signoff`` from a clean checkout at
+commit 2a1b627 (``-j 6``, 107 minutes) passed every own check, clock port
+skew and flow timing included, and ended with the same figures::
+
+    PASS insertion within 350 ps, skew within 80 ps and port skew within 5% of the period in 6 sessions
+    PASS flow timing: 24 figures in 6 sessions, none negative
+    SIGNOFF OPEN xch (not signed off): 29 passed; open: slack, clocks; not applicable: antenna, levels, record
+
+It wrote ``runs/signoff.csv`` with the 19 figures of the first run.
+
 Every other sign-off check passed: setup +43.1 ps (full SS), IR 0.63% on
 each rail, power 207.2 mW, clock pin slew 36.7 ps at TT, and DRC on the 190
 of 946 windows that the deck ran on (281,277 markers in 14 rules that stock
