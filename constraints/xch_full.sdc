@@ -95,16 +95,24 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_data* ring_out_valid}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# The port enables gate the valid, ready and credit outputs with the raw core reset as well, so that they fall as soon
-# as the reset is asserted. Such a path crosses the block and gets two core cycles, the output's budget included.
-set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {link*_rx_credit link*_tx_valid fab_in_tready fab_out_tvalid}]
+# The port enables gate the valid, ready and credit outputs with the raw core reset and its synchronizer's output, so
+# that they fall as soon as the reset is asserted. Such a path crosses the block and gets two core cycles, the output's
+# budget included.
+set port_enabled [get_ports {link*_rx_credit link*_tx_valid fab_in_tready fab_out_tvalid}]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to $port_enabled
 
-# The raw ring reset gates ring_out_valid in the same way, within one ring cycle, the output's budget included.
+# The synchronizer's output falls at a clock edge, when the internal reset has held the port registers clear for at
+# least one edge, so the enable's rise never reaches a pin. An assertion at each port register checks this in the
+# testbench.
+set_false_path -from [get_pins u_clocks.u_core_sync.u_stage_1/CLK] -to $port_enabled
+
+# The raw ring reset and its synchronizer gate ring_out_valid in the same way, within one ring cycle, the output's
+# budget included.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 
 # Ring words and commands cross into the core as held data, qualified by a toggle behind a two-flop synchronizer, and
-# the reset flags of the handshakes through two-flop synchronizers. CONFIG is read without a handshake, but is written
-# only while the core is in reset or stopped. The data must settle within one core cycle, before the toggle is seen.
+# the reset flags of the handshakes through two-flop synchronizers. CONFIG crosses in the same way, and the core takes
+# its own copy during a core reset. The data must settle within one core cycle, before the toggle is seen.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 

@@ -73,6 +73,8 @@ module xch
   logic por_rst;
   logic core_rst_at_ring;
   logic ring_rst_at_core;
+  logic ring_rst_clear;
+  logic ring_rst_seen_core;
   logic core_out_enable;
   logic ring_out_enable;
   logic rate_sel;
@@ -94,6 +96,8 @@ module xch
     .por_rst(por_rst),
     .core_rst_at_ring(core_rst_at_ring),
     .ring_rst_at_core(ring_rst_at_core),
+    .ring_rst_clear(ring_rst_clear),
+    .ring_rst_seen_core(ring_rst_seen_core),
     .core_out_enable(core_out_enable),
     .ring_out_enable(ring_out_enable)
   );
@@ -109,6 +113,7 @@ module xch
   logic [7:0] cmd_index;
   logic [127:0] cmd_entry;
   logic [7:0] config_credit;
+  logic [7:0] config_credit_staged;
   logic [3:0] config_rx_lag;
 
   xch_ring u_ring (
@@ -118,6 +123,8 @@ module xch
     .clk_core(clk_core),
     .core_rst(core_rst),
     .ring_rst_at_core(ring_rst_at_core),
+    .ring_rst_clear(ring_rst_clear),
+    .ring_rst_seen_core(ring_rst_seen_core),
     .ring_out_enable(ring_out_enable),
     .ring_in_data(ring_in_data),
     .ring_in_valid(ring_in_valid),
@@ -133,6 +140,7 @@ module xch
     .cmd_index(cmd_index),
     .cmd_entry(cmd_entry),
     .config_credit(config_credit),
+    .config_credit_staged(config_credit_staged),
     .config_rx_lag(config_rx_lag)
   );
 
@@ -272,6 +280,7 @@ module xch
       .out_enable(core_out_enable),
       .tx_credit(tx_credit_pin[i]),
       .config_credit(config_credit),
+      .reset_credit(config_credit_staged),
       .check_entry(check_entry),
       .issue_now(issue_now),
       .load_valid(tx_load_valid[i]),

@@ -15,6 +15,8 @@ module xch_clocks (
   output logic por_rst,
   output logic core_rst_at_ring,
   output logic ring_rst_at_core,
+  output logic ring_rst_clear,
+  output logic ring_rst_seen_core,
   output logic core_out_enable,
   output logic ring_out_enable
 );
@@ -32,7 +34,6 @@ module xch_clocks (
   logic core_rst_echo;
 
   logic ring_handshake_reset;
-  logic ring_rst_seen_core;
   logic ring_rst_echo;
 
   // power-on is both resets low together
@@ -146,12 +147,15 @@ module xch_clocks (
   assign core_rst_at_ring = core_rst_seen_ring | ring_handshake_reset | ring_rst_echo;
   assign ring_rst_at_core = ring_rst_seen_core | core_handshake_reset | core_rst_echo;
 
+  // the ring reset's part alone, for the CONFIG handshake, which a core reset leaves running
+  assign ring_rst_clear = ring_rst | ring_handshake_reset | ring_rst_echo;
+
   // port enables
-  // The valid, ready and credit registers are cleared by the synchronized
-  // resets, so only the raw pins gate the outputs: that covers the cycles
-  // before a synchronizer sees the reset, and keeps the corner's reset
-  // registers off the port paths.
-  assign core_out_enable = core_rst_n;
-  assign ring_out_enable = ring_rst_n;
+  // The valid, ready and credit registers are cleared by the internal reset
+  // from the second edge after the assertion. The synchronizer's output is set
+  // at once by the pin and falls no earlier than that, so it covers the first
+  // edge and a pin that has already risen again.
+  assign core_out_enable = core_rst_n & ~core_rst_synced;
+  assign ring_out_enable = ring_rst_n & ~ring_rst;
 
 endmodule

@@ -77,6 +77,10 @@ module xch_fabric_in
 
   assign fab_in_tready = ready_q & out_enable;
 
+  // the output may rise with the enable only once the register is clear
+  a_clear_when_enabled : assert property (@(posedge clk) $rose(out_enable) |-> !ready_q)
+    else $error("fab_in_tready: port register set when the port enable rose");
+
   // places, written straight from the pins
   logic [DEPTH-1:0][BEAT_BITS-1:0] place_data;
   logic [DEPTH-1:0] place_last;

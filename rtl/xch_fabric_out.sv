@@ -257,6 +257,10 @@ module xch_fabric_out
   end
 
   assign fab_out_tvalid = valid_q & out_enable;
+
+  // the output may rise with the enable only once the register is clear
+  a_clear_when_enabled : assert property (@(posedge clk) $rose(out_enable) |-> !valid_q)
+    else $error("fab_out_tvalid: port register set when the port enable rose");
   assign fab_out_tlast = last_q;
 
 endmodule

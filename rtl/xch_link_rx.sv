@@ -41,6 +41,10 @@ module xch_link_rx
   // the valid port register doubles as the credit return of the flit it holds
   assign rx_credit = valid_q & out_enable;
 
+  // the output may rise with the enable only once the register is clear
+  a_clear_when_enabled : assert property (@(posedge clk) $rose(out_enable) |-> !valid_q)
+    else $error("receive credit: port register set when the port enable rose");
+
   // receives of the issued entry on this link
   logic local_receive;
   logic relay_write;

@@ -8,6 +8,7 @@ module xch_link_tx
   input  logic                 out_enable,
   input  logic                 tx_credit,
   input  logic [7:0]           config_credit,
+  input  logic [7:0]           reset_credit,
   /* verilator lint_off UNUSEDSIGNAL */
   input  entry_t               check_entry,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -41,6 +42,10 @@ module xch_link_tx
 
   assign tx_valid = valid_q & out_enable;
 
+  // the output may rise with the enable only once the register is clear
+  a_clear_when_enabled : assert property (@(posedge clk) $rose(out_enable) |-> !valid_q)
+    else $error("transmit valid: port register set when the port enable rose");
+
   // transmits of the entry under check on this link
   logic transmit;
 
@@ -68,8 +73,8 @@ module xch_link_tx
     if (rst) begin
       credit_q <= 1'b0;
       used_q <= 1'b0;
-      counter_q <= config_credit;
-      available_q <= config_credit != 8'd0;
+      counter_q <= reset_credit;
+      available_q <= reset_credit != 8'd0;
     end else begin
       credit_q <= tx_credit;
       used_q <= used;

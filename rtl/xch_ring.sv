@@ -5,6 +5,8 @@ module xch_ring (
   input  logic clk_core,
   input  logic core_rst,
   input  logic ring_rst_at_core,
+  input  logic ring_rst_clear,
+  input  logic ring_rst_seen_core,
   input  logic ring_out_enable,
   input  logic [31:0] ring_in_data,
   input  logic ring_in_valid,
@@ -20,6 +22,7 @@ module xch_ring (
   output logic [7:0] cmd_index,
   output logic [127:0] cmd_entry,
   output logic [7:0] config_credit,
+  output logic [7:0] config_credit_staged,
   output logic [3:0] config_rx_lag
 );
 
@@ -67,13 +70,14 @@ module xch_ring (
   logic [11:0] config_q;
   logic [30:0] status0_q;
   logic [15:0] status1_q;
+  logic status_done;
+  logic status_fresh;
   logic busy;
   logic sched_write;
   logic cmd_write;
   logic config_write;
 
   logic cmd_request;
-  logic cmd_ack_sync;
   logic status_request_sync;
   logic status_ack;
   logic status_capture;
@@ -82,10 +86,20 @@ module xch_ring (
   logic cmd_request_seen;
   logic cmd_ack;
   logic cmd_take;
+  logic [1:0] cmd_done;
   logic status_request;
   logic status_ack_sync;
   logic status_load;
-  logic [46:0] status_snapshot;
+  logic [47:0] status_snapshot;
+
+  logic config_request;
+  logic config_ack_sync;
+  logic config_sent;
+  logic config_idle;
+  logic [11:0] config_hold;
+  logic config_request_sync;
+  logic config_ack;
+  logic [11:0] config_staged;
 
   assign ring_clear = ring_rst | core_rst_at_ring;
   assign core_clear = core_rst | ring_rst_at_core;
@@ -158,8 +172,14 @@ module xch_ring (
   assign ring_out_data = out_data_q;
   assign ring_out_valid = out_valid_q & ring_out_enable;
 
+  // the output may rise with the enable only once the register is clear
+  a_clear_when_enabled : assert property (@(posedge ring_clk) $rose(ring_out_enable) |-> !out_valid_q)
+    else $error("ring_out_valid: port register set when the port enable rose");
+
   // register writes
-  assign busy = core_rst_at_ring | (cmd_request ^ cmd_ack_sync);
+  // A command is done when a status snapshot carries its acknowledge, so the
+  // first read with busy clear holds the command's result.
+  assign busy = ring_clear | ~status_fresh | (cmd_request ^ status_done);
   assign sched_write = write_strobe & ~busy & (address_q[7:2] == 6'd0);
   assign cmd_write = write_strobe & ~busy & (address_q == ADDR_CMD);
   assign config_write = write_strobe & (address_q == ADDR_CONFIG);
@@ -221,13 +241,6 @@ module xch_ring (
     end
   end
 
-  xch_sync u_cmd_ack_sync (
-    .clk(ring_clk),
-    .clear(ring_clear),
-    .d(cmd_ack),
-    .q(cmd_ack_sync)
-  );
-
   // status snapshot, ring half
   xch_sync u_status_request_sync (
     .clk(ring_clk),
@@ -246,13 +259,28 @@ module xch_ring (
     end
   end
 
+  // during a core reset status shows the state that the reset gives, rate kept
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       status0_q <= '0;
       status1_q <= '0;
+      status_done <= 1'b0;
+    end else if (core_rst_at_ring) begin
+      status0_q <= {28'd0, status0_q[2], 2'd0};
+      status1_q <= '0;
+      status_done <= 1'b0;
     end else if (status_capture) begin
       status0_q <= status_snapshot[46:16];
       status1_q <= status_snapshot[15:0];
+      status_done <= status_snapshot[47];
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_clear) begin
+      status_fresh <= 1'b0;
+    end else if (status_capture) begin
+      status_fresh <= 1'b1;
     end
   end
 
@@ -268,15 +296,18 @@ module xch_ring (
   // before the core can see the toggle that the same reset cleared
   assign cmd_take = cmd_request_seen ^ cmd_ack;
 
+  // the sequencer's status takes a command two edges after cmd_valid, as does cmd_done[1]
   always_ff @(posedge clk_core) begin
     if (core_clear) begin
       cmd_request_seen <= 1'b0;
       cmd_ack <= 1'b0;
       cmd_valid <= 1'b0;
+      cmd_done <= '0;
     end else begin
       cmd_request_seen <= cmd_request_sync;
       cmd_ack <= cmd_request_seen;
       cmd_valid <= cmd_take;
+      cmd_done <= {cmd_done[0], cmd_ack};
     end
   end
 
@@ -311,18 +342,65 @@ module xch_ring (
 
   always_ff @(posedge clk_core) begin
     if (status_load) begin
-      status_snapshot <= {status0[31:5], status0[3:0], status1[15:0]};
+      status_snapshot <= {cmd_done[1], status0[31:5], status0[3:0], status1[15:0]};
     end
   end
 
-  // configuration, read without a handshake
-  xch_sync #(
-    .WIDTH(12)
-  ) u_config_sync (
-    .clk(clk_core),
-    .clear(1'b0),
-    .d(config_q),
-    .q({config_rx_lag, config_credit})
+  // CONFIG handshake, ring half
+  // Only the ring reset clears it, so that a CONFIG written while the core is
+  // in reset reaches the core. After the clear it sends CONFIG once.
+  assign config_idle = config_request == config_ack_sync;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_clear) begin
+      config_request <= 1'b0;
+      config_sent <= 1'b0;
+    end else if (config_idle && (!config_sent || config_hold != config_q)) begin
+      config_request <= ~config_request;
+      config_sent <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_clear && config_idle) begin
+      config_hold <= config_q;
+    end
+  end
+
+  xch_sync u_config_ack_sync (
+    .clk(ring_clk),
+    .clear(ring_rst_clear),
+    .d(config_ack),
+    .q(config_ack_sync)
   );
+
+  // CONFIG handshake, core half
+  xch_sync u_config_request_sync (
+    .clk(clk_core),
+    .clear(ring_rst_seen_core),
+    .d(config_request),
+    .q(config_request_sync)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (ring_rst_seen_core) begin
+      config_ack <= 1'b0;
+      config_staged <= '0;
+    end else if (config_request_sync ^ config_ack) begin
+      config_ack <= config_request_sync;
+      config_staged <= config_hold;
+    end
+  end
+
+  // The credit counters load the staged credit at the same edges as the copy,
+  // so that both hold the same value when the reset ends.
+  assign config_credit_staged = config_staged[7:0];
+
+  // the core's copy, taken during the core reset and kept until the next
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      {config_rx_lag, config_credit} <= config_staged;
+    end
+  end
 
 endmodule

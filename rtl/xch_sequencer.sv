@@ -426,7 +426,7 @@ module xch_sequencer
       error_index <= '0;
     end else if (state != STATE_ERROR) begin
       error_code <= stop_code;
-      error_index <= stop ? check_index : 8'd0;
+      error_index <= (stop && check_valid) ? check_index : 8'd0;
     end
   end
 

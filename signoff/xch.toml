@@ -99,25 +99,20 @@ from = ["u_clocks.core_handshake_reset", "u_clocks.ring_handshake_reset", "u_clo
 reason = "reset handshakes between the core and ring domains: each side's reset is held until the other side has seen it and echoed it (specification, Resets)"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.config_q"]
-reason = "CONFIG is written on the ring and read by the core through two stages without a handshake; it takes effect at the next core reset, so it is static when read (interface, CONFIG)"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n", "u_clocks.u_por_sync.u_stage_1"]
 reason = "asynchronous resets and the power-on reset, asserted at once and released through two-flop synchronizers in each domain (specification, Resets)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.status_request", "u_ring.status_ack", "u_ring.cmd_request", "u_ring.cmd_ack"]
+from = ["u_ring.status_request", "u_ring.status_ack", "u_ring.cmd_request", "u_ring.config_request", "u_ring.config_ack"]
 gated_by = ["u_clocks.core_handshake_reset", "u_clocks.ring_handshake_reset", "u_clocks.core_rst", "u_clocks.u_core_echo.q", "u_clocks.u_ring_echo.q", "u_clocks.u_core_seen_ring.q", "u_clocks.u_ring_seen_core.q"]
-reason = "request and acknowledge toggles of the ring command and status handshakes, each into a two-flop synchronizer that either side's reset, as its handshake passes it across, clears"
+reason = "request and acknowledge toggles of the ring command, status and CONFIG handshakes, each into a two-flop synchronizer that the resets, as their handshake passes them across, clear (the CONFIG handshake only the ring reset)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.status_snapshot", "u_ring.cmd_rate_q", "u_ring.cmd_index_q", "u_ring.cmd_frame_q", "u_ring.sched_data", "u_ring.cmd_code_q", "u_ring.cmd_buffer_q"]
-reason = "command fields held on the ring side and the status snapshot held on the core side, taken only when the synchronized request or acknowledge toggle of their handshake arrives"
+from = ["u_ring.status_snapshot", "u_ring.cmd_rate_q", "u_ring.cmd_index_q", "u_ring.cmd_frame_q", "u_ring.sched_data", "u_ring.cmd_code_q", "u_ring.cmd_buffer_q", "u_ring.config_hold"]
+reason = "command fields and CONFIG held on the ring side and the status snapshot held on the core side, taken only when the synchronized request or acknowledge toggle of their handshake arrives"
 
 [[crossing]]
 scheme = "synchroniser"
