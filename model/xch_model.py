@@ -274,12 +274,17 @@ class Engine:
         self.active = 0
         self.config_credit = None
         self.config_lag = None
+        self.core_credit = None
+        self.core_lag = None
         self.staging = [None] * 4
         self.links = [LinkLayer(self.link_capacity, 2) for _ in range(LINKS)]
         self.reset_core()
         self.refused = 0
 
+    # the core takes CONFIG during its reset and keeps it until the next
     def reset_core(self):
+        self.core_credit = self.config_credit
+        self.core_lag = self.config_lag
         self.active = 0
         self.state = STOPPED
         self.frame = 0
@@ -292,7 +297,7 @@ class Engine:
         self.relays = [deque() for _ in range(RELAYS)]
         self.fin_fifo = deque()
         self.fout_places = 0
-        self.credits = [self.config_credit] * LINKS
+        self.credits = [self.core_credit] * LINKS
         self.count = 0
         self.refused = None
         self.pending_stop = None
@@ -302,6 +307,7 @@ class Engine:
         for link in self.links:
             link.reset()
 
+    # the core's copy of CONFIG and the running frames are not touched
     def reset_ring(self):
         self.staging = [None] * 4
         self.config_credit = None
@@ -354,12 +360,21 @@ class Engine:
                 raise ModelError("rate command for the current rate is not modelled")
             idle = self.state == STOPPED and self.frame_known and self.frame == frame
             idle = idle and self.fout_places == 0 and not self.in_flight
-            idle = idle and all(c == self.config_credit for c in self.credits)
+            idle = idle and all(c == self.core_credit for c in self.credits)
             if not idle:
                 return False
             self.rate = rate
             return True
-        raise ModelError("unknown command %d" % code)
+        return False
+
+    def stray_flit(self):
+        """A flit that arrives while no frame runs stops a stopped or armed
+        sequencer, with no entry under check."""
+        if self.state in (STOPPED, ARMED):
+            self.state = FAILED
+            self.code = RX_UNEXPECTED
+            self.index = 0
+            self.index_alternative = None
 
     def status0(self):
         """Returns the mask and the accepted values of STATUS0."""
@@ -557,6 +572,16 @@ class Engine:
                     else:
                         issue = entry
 
+            # a receive checked after the run has stopped has no entry under check
+            late = receive_errors.get(cycle - 1)
+            if late and self.state == STOPPED:
+                self.state = FAILED
+                self.code = min(late[0])
+                self.index = 0
+                self.index_alternative = None
+                result.stop_edge = cycle + 1
+                result.code = self.code
+
             if valid and ready:
                 beat = content.popleft()
                 self.fout_places -= 1
@@ -616,7 +641,7 @@ class Engine:
         stamp = (frame & 1, index)
         self.history.append(stamp)
         position = len(self.history) - 1
-        lag = self.config_lag
+        lag = self.core_lag
         reference = None
         if entry.receives() or number in extra:
             if lag is None:

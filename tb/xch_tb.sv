@@ -30,6 +30,14 @@ module xch_tb;
   localparam int OP_QUIET_PROBE = 'h17;
   localparam int OP_FIRST_READ = 'h18;
   localparam int OP_RING_PULSE = 'h19;
+  localparam int OP_CORE_HOLD = 'h1a;
+  localparam int OP_RESET_END = 'h1b;
+  localparam int OP_RESET_STATUS = 'h1c;
+  localparam int OP_FIRST_CLEAR = 'h1d;
+  localparam int OP_RING_CHECK = 'h1e;
+  localparam int OP_STRAY_FLIT = 'h1f;
+  localparam int OP_CORE_PULSE = 'h20;
+  localparam int OP_RING_PULSE_OUT = 'h21;
 
   localparam int NOW = 'hff_ffff;
   localparam logic [7:0] REG_CMD = 8'h04;
@@ -166,6 +174,10 @@ module xch_tb;
   int next_source;
   bit start_pending;
   bit probe_quiet;
+  bit stray_request;
+  int stray_link;
+  logic [15:0] stray_side;
+  logic [31:0] stray_tag;
 
   // receive side of the link layers
   int peer_credits;
@@ -271,6 +283,10 @@ module xch_tb;
     next_source = -1;
     start_pending = 1'b0;
     probe_quiet = 1'b0;
+    stray_request = 1'b0;
+    stray_link = 0;
+    stray_side = '0;
+    stray_tag = '0;
     peer_credits = 4;
     figure_from = 0;
     figure_to = 0;
@@ -320,6 +336,8 @@ module xch_tb;
       sample = 1'b1;
       #(period * 0.1);
       sample = 1'b0;
+      #(period * 0.15 - 0.04);
+      edge_cycle();
     end
   end
 
@@ -399,6 +417,20 @@ module xch_tb;
     end
     if (probe_quiet && !in_reset && quiet == 0)
       probe_quiet = 1'b0;
+
+    // a flit outside any frame run
+    if (stray_request && !in_reset && quiet == 0) begin
+      stray_request = 1'b0;
+      if (phase_open)
+        fail("flit outside a frame run due while a frame run is open");
+      if (peer[stray_link] == 0)
+        fail($sformatf("link %0d layer has no credit left to send a flit", stray_link));
+      peer[stray_link]--;
+      rx_valid[stray_link] = 1'b1;
+      rx_flit[stray_link] = expand(stray_tag);
+      rx_side[stray_link] = stray_side;
+      sent_now[stray_link] = 1'b1;
+    end
   endtask
 
   task automatic drive_receive(input logic [127:0] r);
@@ -502,6 +534,23 @@ module xch_tb;
       figure_end_time = $realtime;
   endtask
 
+  // The ports as the link layers and the fabric take them at the clk_core edge,
+  // from the fall of core_rst_n until the quiet cycles after it have passed.
+  task automatic edge_cycle();
+    if (!checking || !(in_reset || quiet > 0))
+      return;
+    for (int n = 0; n < 4; n++) begin
+      if (tx_valid[n] !== 1'b0)
+        fail($sformatf("link%0d_tx_valid %b at a clk_core edge during or just after the core reset", n, tx_valid[n]));
+      if (rx_credit[n] !== 1'b0)
+        fail($sformatf("link%0d_rx_credit %b at a clk_core edge during or just after the core reset", n, rx_credit[n]));
+    end
+    if (fab_out_tvalid !== 1'b0)
+      fail($sformatf("fab_out_tvalid %b at a clk_core edge during or just after the core reset", fab_out_tvalid));
+    if (fab_in_tready !== 1'b0)
+      fail($sformatf("fab_in_tready %b at a clk_core edge during or just after the core reset", fab_in_tready));
+  endtask
+
   task automatic check_transmit(input logic [127:0] r);
     int n;
     n = record_kind(r) & 3;
@@ -522,6 +571,71 @@ module xch_tb;
         return;
     end
     fail("command busy never cleared");
+  endtask
+
+  // busy is judged on its first clear read, which must hold the result
+  task automatic first_clear(output logic [31:0] value);
+    for (int i = 0; i < 200; i++) begin
+      u_ring.read_register(REG_STATUS0, value);
+      if (!value[4])
+        return;
+    end
+    fail("command busy never cleared");
+  endtask
+
+  // A core reset that is already under way: STATUS0 must read the reset state
+  // with busy until core_rst_n has risen and a snapshot has followed, and the
+  // first read with busy clear the same state. STATUS1 reads 0 throughout.
+  task automatic reset_status(input logic [31:0] expected);
+    logic [31:0] value;
+    logic [31:0] count;
+    bit released;
+    for (int i = 0; i < 400; i++) begin
+      released = !in_reset;
+      u_ring.read_register(REG_STATUS0, value);
+      u_ring.read_register(REG_STATUS1, count);
+      if (count !== '0)
+        fail($sformatf("STATUS1 reads %08h during or just after the core reset, expected 0", count));
+      if (value[4]) begin
+        if (value !== expected)
+          fail($sformatf("STATUS0 reads %08h during or just after the core reset, expected %08h", value, expected));
+      end else if (!released) begin
+        fail($sformatf("STATUS0 reads %08h with busy clear while core_rst_n is low", value));
+      end else begin
+        if (value !== (expected & ~32'h10))
+          fail($sformatf("first STATUS0 read with busy clear after the core reset is %08h, expected %08h", value,
+                         expected & ~32'h10));
+        return;
+      end
+    end
+    fail("command busy never cleared after the core reset");
+  endtask
+
+  // A core_rst_n pulse placed after a clk_core edge, so that it may start and
+  // end between two edges. The bench takes the fall as the start of the reset.
+  task automatic pulse_core_reset(input int low, input int length_ps, input int delay_ps);
+    reset_window_low = low == NOW ? -1000000 : low;
+    reset_window_high = low == NOW ? 1000000 : low;
+    if (low != NOW)
+      wait_phase_cycle(low - 1);
+    if (use_b)
+      @(posedge clk_b);
+    else
+      @(posedge clk_a);
+    #(delay_ps / 1000.0);
+    core_rst_n = 1'b0;
+    in_reset = 1'b1;
+    reset_left = 1 << 30;
+    start_pending = 1'b0;
+    if (phase_open)
+      abort_phase();
+    source_phase = -1;
+    restarts++;
+    #(length_ps / 1000.0);
+    core_rst_n = 1'b1;
+    reset_left = 1;
+    while (in_reset)
+      @(drive_point);
   endtask
 
   // status follows the core a few ring cycles late, so a register is read until
@@ -730,6 +844,48 @@ module xch_tb;
             fail($sformatf("STATUS0 reads %08h in the first ring cycle after core_rst_n rose, busy low", value));
         end
         OP_RING_PULSE: u_ring.pulse_reset_ps(a);
+        OP_RING_PULSE_OUT: u_ring.pulse_reset_out(a, int'(b));
+        OP_CORE_HOLD: begin
+          reset_window_low = -1000000;
+          reset_window_high = 1000000;
+          reset_cycle = NOW;
+          reset_length = a;
+          reset_request = 1'b1;
+          while (reset_request)
+            @(drive_point);
+        end
+        OP_RESET_END: begin
+          while (in_reset)
+            @(drive_point);
+        end
+        OP_RESET_STATUS: reset_status(b);
+        OP_FIRST_CLEAR: begin
+          first_clear(value);
+          if ((value & b) != (c & b))
+            fail($sformatf("first STATUS0 read with busy clear is %08h, expected %08h under mask %08h", value, c & b,
+                           b));
+          if (a[16] && (value[31:24] < d[7:0] || value[31:24] > d[15:8]))
+            fail($sformatf("first STATUS0 read with busy clear is %08h, expected frame %0d to %0d", value, d[7:0],
+                           d[15:8]));
+        end
+        OP_RING_CHECK: begin
+          u_ring.read_register(a[7:0], value);
+          if ((value & b) != (c & b))
+            fail($sformatf("register %02h reads %08h, expected %08h under mask %08h at once", a[7:0], value, c & b, b));
+        end
+        OP_STRAY_FLIT: begin
+          stray_link = a & 3;
+          stray_side = b[15:0];
+          stray_tag = c;
+          stray_request = 1'b1;
+          while (stray_request)
+            @(drive_point);
+        end
+        OP_CORE_PULSE: begin
+          if (a != NOW && phase_cycle >= a)
+            fail($sformatf("script late: core reset pulse due in cycle %0d", a));
+          pulse_core_reset(a, int'(b), int'(c));
+        end
         OP_RING_FORWARD: u_ring.forward(a, b, c, d);
         OP_CASE: $display("case %0d at %0t", a, $realtime);
         default: fail($sformatf("unknown script operation %02h at line %0d", code, op_index - 1));

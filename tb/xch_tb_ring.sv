@@ -36,6 +36,7 @@ module xch_tb_ring (
 
   logic [31:0] captured;
   int captures;
+  int watch;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL ring cycle %0d: %s", cycle, reason);
@@ -56,6 +57,7 @@ module xch_tb_ring (
     sent_time = 0;
     captured = '0;
     captures = 0;
+    watch = 0;
     forever begin
       @(posedge clk_ring);
       cycle++;
@@ -119,6 +121,19 @@ module xch_tb_ring (
           fail("ring_out_valid high during the ring reset");
       end
       -> sample_point;
+    end
+  end
+
+  // ring_out_valid as the next node takes it at the edge, while watched
+  initial begin
+    forever begin
+      @(posedge clk_ring);
+      #(PERIOD - 0.02);
+      if (watch > 0) begin
+        watch--;
+        if (ring_out_valid !== 1'b0)
+          fail($sformatf("ring_out_valid %b at a ring edge after ring_rst_n fell", ring_out_valid));
+      end
     end
   end
 
@@ -192,6 +207,27 @@ module xch_tb_ring (
     #(length_ps / 1000.0);
     ring_rst_n = 1'b1;
     @(drive_point);
+  endtask
+
+  // A pulse shorter than a ring cycle while the node puts out the header of a
+  // read response, given as its delay after the edge that loads the header.
+  // The response is abandoned, and ring_out_valid is watched at four edges.
+  task automatic pulse_reset_out(input int delay_ps, input int length_ps);
+    push({8'h00, 4'h2, 12'h000, 8'h06}, 1'b0, 1'b1, {8'h00, 4'h3, 12'h000, 8'h06}, 1'b1);
+    push('0, 1'b1, 1'b0, '0, 1'b0);
+    wait_sent();
+    #(delay_ps / 1000.0 - PERIOD * 0.25);
+    ring_rst_n = 1'b0;
+    watch = 4;
+    checked += expect_cycle.size();
+    expect_cycle.delete();
+    expect_word.delete();
+    expect_mask.delete();
+    expect_capture.delete();
+    #(length_ps / 1000.0);
+    ring_rst_n = 1'b1;
+    while (watch > 0)
+      @(drive_point);
   endtask
 
   // waits for the edge that takes the last queued word, then the given delay
