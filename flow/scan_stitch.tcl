@@ -86,14 +86,23 @@ proc crosses_in {flop} {
 }
 
 # Port behind the buffers that drive a net, or nothing.
+# Timing repair in placement can rebuffer a port with inverter pairs, so an
+# even number of inverters counts as a buffer.
 proc from_port {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     set bterms [$net getBTerms]
     if {[llength $bterms]} {
-      return [[lindex $bterms 0] getName]
+      return [expr {$inverted ? "" : [[lindex $bterms 0] getName]}]
     }
     set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
