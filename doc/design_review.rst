@@ -68,7 +68,7 @@ design.
    * - DR-08
      - After a core reset alone the link layer keeps sending and loses its credits, or late credits overflow its buffer. Credits are checked without the flits in flight.
      - serious
-     - The link layer's credit state resets with ``core_rst_n``, counters take the initial credit, nothing is sent for 16 cycles, and credits are taken at issue.
+     - The link layer's credit state resets with ``core_rst_n``, counters take the initial credit, nothing is sent for 19 cycles, and credits are taken at issue.
      - ``credits``, ``core_reset``
      - open
    * - DR-09

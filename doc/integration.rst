@@ -327,8 +327,12 @@ The constraints model every input as driven by a BUFx2 cell and every output
 as loaded by 4 fF. The reset pins have no clocked budget. Inside the block a
 raw reset reaches its synchronizers within one clk_core period, and
 ``core_rst_n`` gates the valid, ready and credit outputs within two clk_core
-periods, which includes the output's own budget. ``ring_rst_n`` gates
-``ring_out_valid`` within one ring period in the same way.
+periods, which includes the output's own budget. The output of its
+synchronizer gates them too, from the assertion until the internal reset has
+cleared the port registers. Its release at a clock edge never reaches a pin,
+so the constraints take that path off the outputs, and an assertion at each
+port register checks it in simulation. ``ring_rst_n`` and its synchronizer
+gate ``ring_out_valid`` within one ring period in the same way.
 
 The flow's final timing on run ``r19`` meets every setup and hold check in
 the three modes at SS and FF: setup +32.5 ps (full SS) and hold +24.5 ps
@@ -389,28 +393,32 @@ domain, and holding both low together is a power-on reset.
    * - power-on (both low)
      - everything that the two resets do alone, and the rate returns to full with clk_core restarting on clk_a
    * - ``core_rst_n`` alone
-     - abandons the frame, stops the sequencer at frame 0 with buffer 0 active and no error, empties the relay buffers and fabric FIFOs, and loads every credit counter from CONFIG. The schedules, the bank contents, the rate and CONFIG are kept. While it is low the valid, ready and credit outputs are low and nothing is taken from the ports.
+     - abandons the frame, stops the sequencer at frame 0 with buffer 0 active and no error, empties the relay buffers and fabric FIFOs, takes the core's copy of CONFIG and loads every credit counter from it. The schedules, the bank contents, the rate and CONFIG are kept. From its fall until the internal reset ends the valid, ready and credit outputs are low and nothing is taken from the ports, however short the pulse.
    * - ``ring_rst_n`` alone
-     - resets the ring node and every ring register, CONFIG included, while the core runs on. A command still on the ring side is lost, and a command already passed to the core executes once. While it is low ``ring_out_valid`` is low and no ring word is taken.
+     - resets the ring node and every ring register, CONFIG included, while the core runs on with its copy of CONFIG. A command whose data word the node took before ``ring_rst_n`` fell executes once, and a later one is lost. While it is low ``ring_out_valid`` is low and no ring word is taken, nor at the first two clk_ring edges after it rises.
 
 The link layer and the fabric endpoints are reset with ``core_rst_n``. The
 power-on sequence is:
 
 #. Hold both resets low with clk_a, clk_b and clk_ring running.
-#. Release ``ring_rst_n``, then read STATUS0 until its busy bit clears.
-#. Write CONFIG with the initial credit and ``rx_lag``.
-#. Release ``core_rst_n``. For the first 16 clk_core cycles after it rises,
+#. Release ``ring_rst_n``, then read STATUS0 until a read is answered. Busy
+   stays high while ``core_rst_n`` is low, so it is not waited for here.
+#. Write CONFIG with the initial credit and ``rx_lag``, and read CONFIG back
+   until it shows the value written.
+#. Release ``core_rst_n``. For the first 19 clk_core cycles after it rises,
    the block takes no flit, beat or ring command, and neither the block nor
    the link layer nor the fabric sends a flit, beat or credit. The RTL holds
    its internal core reset for 16 clk_core cycles after the two-flop
-   synchronizer releases it.
+   synchronizer releases it, and one more in a register. The core keeps the
+   CONFIG that has reached it by the end of that reset.
 #. Wait for busy to clear, load the schedule with write entry commands, and
    start the frames as above.
 
-The interface gives no minimum length for the power-on reset. Run ``xprop``
-held both resets for 50 ns with every clock running. A ring reset alone
-clears CONFIG, so CONFIG is written again before the next core reset, and a
-new initial credit takes effect only at a core reset.
+The interface gives no minimum length for the power-on reset or for
+``core_rst_n`` alone. Run ``xprop`` held both resets for 50 ns with every
+clock running. A ring reset alone clears CONFIG but not the core's copy, so
+the frames run on, and CONFIG is written again before the next core reset. A
+new CONFIG takes effect only at a core reset.
 
 Rate switch
 -----------

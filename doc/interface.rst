@@ -328,11 +328,17 @@ Codes 1 to 11 stop the frame before the entry issues. Codes 12 to 14 are found
 in the cycle after the receive port registers are loaded, so the entry with the
 bad receive and the next entry complete, and the frame stops before the entry
 after that, never later: a relay write with a bad receive and padding 0 can be
-read two entries later, and that read must not issue. Status then gives the index of the first entry that did not issue.
-Receive errors are found in every state but a stop by error, so a flit that
-arrives while the sequencer is stopped or armed stops it too. Where several
-checks fail in one cycle, status holds the lowest code. A transmit and a receive on the same link in one entry are not a
-conflict. The same bank in two different entries is not a conflict.
+read two entries later, and that read must not issue. Status then gives the
+index of the first entry that did not issue, and the frame counter holds the
+frame of that entry. Receive errors are found in every state but a stop by
+error, so a flit that arrives while the sequencer is stopped or armed stops it
+too. An error found while no entry is under check (stopped, armed, or after
+the end entry of the last frame before a stop) gives index 0. Where several
+checks fail in one cycle, status holds the lowest code. A receive error is
+found a cycle before the entry after next is checked, so if that entry also
+fails its own check, status holds the lower of the two codes. A transmit and a
+receive on the same link in one entry are not a conflict. The same bank in two
+different entries is not a conflict.
 
 Once stopped with an error, the sequencer stays stopped until a core reset,
 which is the recovery from any frame stop. A buffer without an end bit in its
@@ -342,21 +348,22 @@ Credits
 -------
 
 Each transmit link has an 8-bit credit counter. It is set to the initial credit
-(ring register CONFIG) by a core reset, falls by one at the issue of every
+by a core reset, falls by one at the issue of every
 transmit on the link (local or relay read), and rises by one at each edge where
 ``linkN_tx_credit`` is high. A transmit is checked against the counter's value
 at issue, so a credit arriving in the same cycle is used from the next cycle
 on. The link layer never returns more credits than it was given, and the
 initial credit is at most the number of places in the link layer's transmit
-buffer. The counters take the initial credit only during a core reset, so a
-new CONFIG credit takes effect at the next core reset, and until then a rate
-command, which compares every counter with CONFIG, is refused. A core reset
-also empties the link layer's transmit buffer and cancels every credit it
-owes, because the link layer is reset with ``core_rst_n``.
+buffer. The initial credit is the credit field of the core's copy of CONFIG
+(see Resets), so a CONFIG written after a core reset changes neither the
+counters nor the value that a rate command compares them with until the next
+core reset. A core reset also empties the link layer's transmit buffer and
+cancels every credit it owes, because the link layer is reset with
+``core_rst_n``.
 
 On the receive side the block takes every flit in the cycle it arrives.
-``linkN_rx_credit`` is high for one cycle, one cycle after each flit is taken,
-and is low during a core reset.
+``linkN_rx_credit`` is high in the cycle that follows the edge at which the
+flit is taken, for that cycle only, and is low during a core reset.
 
 Fabric ports
 ------------
@@ -364,7 +371,9 @@ Fabric ports
 ``fab_in_tready`` is registered and is high while the six-place fabric-in FIFO
 has a free place after the current edge's transfers, and the sequencer is
 armed or running, and the core is out of reset. Beats therefore enter the FIFO
-only after a start command, and fill it before the frame starts. Each entry with
+only after a start command, and fill it before the frame starts. At a stop,
+``fab_in_tready`` may stay high for one more cycle, and a beat taken then stays
+in the FIFO. Each entry with
 a fabric-in beat takes the oldest beat at issue. At one beat per slot the FIFO
 holds five beats, so the fabric may withhold a beat in up to four cycles; each
 slot without a fabric-in beat earns one cycle back, up to a full FIFO. A fifth
@@ -394,7 +403,7 @@ with a header word.
    * - bits
      - header field
    * - 31:24
-     - hop count: 0 addresses this node, any other value is decremented and the packet forwarded
+     - hop count: 0 addresses this node; a write or read with any other value is decremented and forwarded
    * - 23:20
      - operation: 1 write (header and one data word), 2 read (header only), 3 read response (header and one data word)
    * - 19:8
@@ -430,7 +439,7 @@ unchanged, as one-word packets. During a ring reset the node takes no word and
    * - 0x05
      - CONFIG
      - RW
-     - [7:0] initial transmit credit, [11:8] ``rx_lag``. Read by the core without a handshake, so it is written only while the core is in reset or stopped.
+     - [7:0] initial transmit credit, [11:8] ``rx_lag``. The core takes its own copy during a core reset (see Resets).
    * - 0x06
      - STATUS0
      - RO
@@ -440,14 +449,22 @@ unchanged, as one-word packets. During a ring reset the node takes no word and
      - RO
      - [15:0] commands executed since the last core reset, [31:16] zero
 
-A write to CMD while the previous command is still busy, or to SCHED_DATA
-while busy, is ignored. Busy is also high while either reset, or the clearing
-of the ring handshakes that follows it, is in progress, which lasts until about
-four ring cycles after the end of the reset is seen in the ring domain. After a
-reset the controller therefore reads STATUS0 and waits for busy to clear
-before it writes a command. The status registers are refreshed from the core
-continuously, a few ring cycles behind it. Reads of unused addresses return
+Bits not named in a register read as zero. Reads of unused addresses return
 zero, and writes to them are ignored.
+
+The status registers are refreshed from the core continuously, a few ring
+cycles behind it. A write to CMD sets busy, and busy clears only once the
+status registers hold the command's result, so the first STATUS0 read with
+busy clear shows the refused flag of that command and STATUS1 counts it. A
+write to CMD while busy, or to SCHED_DATA while busy, is ignored. Busy is also
+high from at most three clk_ring cycles after either reset falls until the
+clearing of the ring handshakes that follows it has ended and the status
+registers have been refreshed. During a core reset, from one clk_ring cycle
+after busy rises, STATUS0 reads the state that the reset gives (stopped, frame
+0, no error, refused clear, rate kept) and STATUS1 reads zero. After a reset
+the controller therefore reads STATUS0 and waits for busy to clear before it
+writes a command, and the first read with busy clear shows the core's present
+state.
 
 Commands
 --------
@@ -475,11 +492,23 @@ Commands
      - rate
      - sets clk_core to ``rate``. Taken only when the sequencer is stopped without error, not armed, with its frame counter equal to ``frame``, with no issued entry still in flight, the fabric-out FIFO empty and every credit counter at its initial value; refused otherwise.
 
-A later stop or swap replaces one that has not yet taken effect. Every command
-is acknowledged. A refused command changes nothing but the refused flag.
-An unknown command code is refused. A stop is refused while stopped. A swap is
-never refused. The
-count of commands executed counts the commands that were not refused.
+A later stop replaces a pending stop, and a later swap a pending swap; a stop
+and a swap can be pending together. A stop or swap naming a frame that has
+already begun waits until the 8-bit frame counter reaches that frame again.
+While armed, a stop naming the start frame leaves the sequencer armed until
+the ``frame_sync`` pulse, which leaves it stopped at that frame. A rate command
+naming the present rate is taken as any other and leaves clk_core unchanged.
+
+Every command is acknowledged. A refused command changes nothing but the
+refused flag. An unknown command code is refused. A stop is refused while
+stopped. A swap is never refused. The count of commands executed counts the
+commands that were not refused.
+
+A command takes effect in the core at the fifth or sixth clk_core edge after
+the ring edge that takes its data word (the sixth where the core's
+synchronizer first resolves to the old value), and busy clears at most eight
+clk_ring cycles after that ring edge. A stop or swap therefore names a frame
+that the read-ahead enters at least six clk_core cycles after that ring edge.
 
 Starting and stopping
 ---------------------
@@ -522,25 +551,39 @@ Resets
    * - power-on (both resets low at once)
      - everything below, and the rate returns to full and the clock mux restarts on clk_a
    * - ``core_rst_n`` alone
-     - the frame is abandoned; the sequencer stops with frame counter 0, slot time 0, buffer 0 active and no error; relay buffers, FIFOs, history and pointers empty; credit counters take the initial credit; the core half of each ring handshake clears. Schedule and bank contents and the rate are kept. During the reset ``fab_in_tready``, every valid output and every credit output are low, and no received flit or beat is taken.
+     - the frame is abandoned; the sequencer stops with frame counter 0, slot time 0, buffer 0 active and no error; the refused flag and the count of commands executed clear; relay buffers, FIFOs, history and pointers empty; the core takes its copy of CONFIG and the credit counters take the initial credit; the core half of the command and status handshakes clears. Schedule and bank contents and the rate are kept. From the fall of ``core_rst_n`` until the internal reset ends, whatever the length of the pulse, ``fab_in_tready``, every valid output and every credit output are low, and no received flit or beat is taken.
    * - ``ring_rst_n`` alone
-     - the ring node, its registers and the ring half of each handshake reset. The core keeps running. A command or staging write not yet sent is lost; a command already sent is executed once.
+     - the ring node, its registers and the ring half of each handshake reset. The core keeps running, with its copy of CONFIG. A command whose data word the node took before ``ring_rst_n`` fell is executed once; a later one is lost, as is a staging write. From the fall of ``ring_rst_n``, ``ring_out_valid`` is low, and after ``ring_rst_n`` rises the node takes no word at the first two clk_ring edges.
    * - ``test_mode`` high
      - reset synchronizers are bypassed so that scan controls every flop
 
 Each reset is asserted at once and released through a two-flop synchronizer in
 its own domain. It is also synchronized into the other domain, where it clears
-that domain's half of every ring handshake. A domain leaves its handshake reset
-only after the other domain has seen the reset end, so no handshake sees a
-toggle that only one side's reset made. A command is therefore executed at
-most once whatever the reset timing. Ring registers hold CONFIG across a core
-reset. A ring reset clears every ring register, CONFIG included, so CONFIG is
-written again before the next core reset.
+that domain's half of the command and status handshakes. A domain leaves its
+handshake reset only after the other domain has seen the reset end, so no
+handshake sees a toggle that only one side's reset made. A command is
+therefore executed at most once whatever the reset timing.
+
+CONFIG reaches the core by a handshake of its own, which only the ring reset
+clears, so a CONFIG write reaches the core's staging copy within two clk_ring
+cycles also while the core is in reset. The core's working copy, which holds
+the initial credit and ``rx_lag`` that the core uses, follows the staging copy
+during the internal core reset, up to the 19th clk_core edge after
+``core_rst_n`` rises, and is kept from then until the next core reset. The
+credit counters load the staging copy at the same edges, so they start from
+the credit that the working copy keeps. A CONFIG write that the controller has
+read back before it releases ``core_rst_n`` is therefore always taken, and a
+CONFIG write at any other time takes effect at the next core reset. Ring
+registers hold CONFIG across a core reset. A ring reset clears every ring
+register, CONFIG and the staging copy included, but not the working copy, so a
+running core is not disturbed, and CONFIG is written again before the next
+core reset.
 
 After ``core_rst_n`` rises, the block takes no flit, beat or ring command for
-the first 16 clk_core cycles, and the link layer and fabric, which are reset
-with ``core_rst_n``, send nothing in that time. Fabric streams restart at the
-first beat of a frame.
+the first 19 clk_core cycles (two synchronizer stages, 16 cycles and a
+register), and the link layer and fabric, which are reset with
+``core_rst_n``, send nothing in that time. Cycle 1 ends at the first clk_core
+edge after the rise. Fabric streams restart at the first beat of a frame.
 
 Where requests meet
 -------------------
