@@ -129,9 +129,10 @@ foreach group [[ord::get_db_block] getGroups] {
 puts "eco: port regions dropped, $dropped cells freed"
 
 # Every input port gets a buffer between its pin and the logic. Repair has
-# taken the ones that the flow gave some of them, and the clock mux's scan and
-# ring inputs never had one. The new cells are placed and routed at once, so
-# that the repair below starts from a whole route.
+# taken the ones that the flow gave some of them, or left logic beside a
+# buffer on the port's net, and the clock mux's scan and ring inputs never had
+# one. The new cells are placed and routed at once, so that the repair below
+# starts from a whole route.
 set unbuffered {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
@@ -141,15 +142,13 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL"} {
         continue
     }
-    set loads 0
-    set buffered 0
+    set logic 0
     foreach iterm [$net getITerms] {
-        incr loads
-        if {[regexp {^(BUF|HB|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
-            set buffered 1
+        if {![regexp {^(BUF|HB|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
         }
     }
-    if {$loads && !$buffered} {
+    if {$logic} {
         lappend unbuffered $net
     }
 }
