@@ -49,6 +49,27 @@ module xch_reset_sync (
     .QN(synced)
   );
 
-  assign rst = test_mode ? ~reset_n : synced;
+  // The bypass is built from cells, so that synthesis adds no term that
+  // joins the raw reset to the synchronized one outside test mode.
+  logic reset;
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_reset_invert (
+    .A(reset_n),
+    .Y(reset)
+  );
+
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(reset),
+    .B1(test_mode_n),
+    .B2(synced),
+    .Y(rst)
+  );
 
 endmodule
