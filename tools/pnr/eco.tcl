@@ -143,12 +143,16 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set logic 0
+    set buffered 0
     foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|HB|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[regexp {^(BUF|HB|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        } else {
             set logic 1
         }
     }
-    if {$logic} {
+    # the clock mux takes clk_a and clk_b straight from the pin, beside the tree's buffer
+    if {$logic && (!$buffered || [$net getSigType] ne "CLOCK")} {
         lappend unbuffered $net
     }
 }
