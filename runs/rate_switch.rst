@@ -36,7 +36,10 @@ At 3d64369 seeds 1 to 100 ran one after another and seeds 101 to 1000 four
 at a time, and at 04b4f40 all 1,000 seeds ran four at a time. A third set
 ran at commit b5e9800 (RTL commit bed29ce, whose fabric-out read pointers
 step a cycle after the take), all 1,000 seeds three at a time, with the same
-testbench and check. A seed takes
+testbench and check. A fourth set ran at commit e520e03 (RTL commit 6b9610e,
+with the mended ring crossings and port enables), all 1,000 seeds four at a
+time: every seed passed its 20 switches, with no unknown phase, and the
+shortest high and low phases were 444.45 ps. A seed takes
 under a second. Every seed passed on all three, and every figure below is the
 same on the three RTL commits, except the time that clk_core is held low at a
 switch, which was not read from the third set's logs. The seed-1 log ends::
