@@ -14,6 +14,12 @@ if {[info exists ::env(VIEW_LIB)]} {
   set ::clock_tree_built 1
   set ::view_mode $::env(VIEW_MODE)
   read_sdc $::env(VIEW_SDC)
+
+  # The core reset synchronizer's release reaches the valid, ready and credit
+  # outputs only through a false path of the mode constraints. The model keeps
+  # no exception, so that arc is dropped here, or every such output would take
+  # the unbuffered reset net's delay as its clock-to-output time.
+  set_disable_timing -from CLK -to QN [get_cells u_clocks.u_core_sync.u_stage_1]
   puts "view $::env(VIEW_MODE) corner $::env(CORNERS) clk_core period [get_property [get_clocks clk_core] period]"
   write_timing_model -library_name $::env(VIEW_NAME) -cell_name xch $::env(VIEW_LIB)
 }
