@@ -158,7 +158,7 @@ design.
    * - DR-23
      - A lockup latch on a core mid buffer that is open while the clock is low could lose a bit at each ring-to-core hop at FF in shift.
      - minor
-     - The nine lockup latches are placed where a chain changes clock, and shift is timed and simulated.
+     - The lockup latches are placed where a chain changes clock, and shift is timed and simulated.
      - ``make scan-shift`` and sign-off hold in shift at FF (+13.2 ps) on run ``r18``
      - closed
    * - DR-24

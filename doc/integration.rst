@@ -10,11 +10,11 @@ edge. The behaviour of every port is specified in
 pins are, how the block is timed, and the sequences that the system software
 and the neighbouring blocks must follow.
 
-The present layout is run ``r19``, with the RTL of commit bed29ce. It meets
+The present layout is run ``r20``, with the RTL of commit 6b9610e. It meets
 every target on the flow's extraction. The sign-off command prices the wires
 of the clk_core lines' wide rule at the least width, and in its reading the
-full-rate port skew and the hold of some ring-to-core paths in shift miss,
-so the layout is not signed off. Release 1.0 is run ``r18``'s layout, which
+port skew and the hold of some ring-to-core paths in shift miss, so the
+layout is not signed off. Release 1.0 is run ``r18``'s layout, which
 passed the sign-off command but missed the insertion limit. Figures below
 name the run that produced them.
 
@@ -160,7 +160,7 @@ Supply pins
 
 The supply mesh has M8 and M9 straps 1.6 um wide. The M9 straps run north to
 south over the whole core height and are the block's VDD and VSS pins. VDD and
-VSS alternate, each rail repeating every 5.2 um. Run ``r19`` found 40 VDD and
+VSS alternate, each rail repeating every 5.2 um. Run ``r20`` found 40 VDD and
 41 VSS pin shapes on M9. The block draws no supply ring. M8 and M9 carry the
 block's mesh, and the LEF abstract blocks every layer that the block uses, so
 no chip wiring passes over it.
@@ -194,7 +194,7 @@ Insertion and skew
 
 The link layer matches the block's clk_core insertion, so that both sides of
 each link are clocked together. The insertion limit is 350 ps at SS with the
-late derate, in both rate modes. The figures below are those of run ``r19``'s
+late derate, in both rate modes. The figures below are those of run ``r20``'s
 final layout, measured on its final extraction with ``make
 clock-insertion-final``, port skew included.
 
@@ -202,8 +202,9 @@ Insertion is the latest arrival of the rising edge over all clk_core sinks,
 from the clock pins and through the mux, with the constraints' derates. Skew
 is the spread over every sink, SRAM clock pins included. Port skew is the
 largest distance of a port register's clock arrival, at the midpoint of its
-early and late arrival, from their mean. The sign-off clocks check reads 53.7
-ps at full SS on its own extraction, which prices the lines at least width.
+early and late arrival, from their mean. The sign-off clocks check reads 57.5
+ps at full and compat SS on its own extraction, which prices the lines at
+least width.
 
 .. list-table::
    :header-rows: 1
@@ -218,46 +219,46 @@ ps at full SS on its own extraction, which prices the lines at least width.
      - run
    * - full
      - SS
-     - 317.1
-     - 257.5
-     - 59.6
-     - 19.7, mean arrival 266.9
-     - r19
+     - 324.5
+     - 253.1
+     - 71.4
+     - 26.1, mean arrival 264.1
+     - r20
    * - full
      - TT
-     - 246.7
-     - 196.5
-     - 50.2
-     - 16.8, mean arrival 206.6
-     - r19
+     - 252.6
+     - 192.9
+     - 59.7
+     - 23.1, mean arrival 204.3
+     - r20
    * - full
      - FF
-     - 211.3
-     - 164.5
-     - 46.8
-     - 15.4, mean arrival 175.2
-     - r19
+     - 215.3
+     - 161.1
+     - 54.3
+     - 22.0, mean arrival 173.1
+     - r20
    * - compat
      - SS
-     - 315.0
-     - 255.4
-     - 59.6
-     - 19.7, mean arrival 264.6
-     - r19
+     - 323.0
+     - 251.6
+     - 71.4
+     - 26.1, mean arrival 262.4
+     - r20
    * - compat
      - TT
-     - 245.1
-     - 194.9
-     - 50.2
-     - 16.8, mean arrival 204.8
-     - r19
+     - 251.3
+     - 191.6
+     - 59.7
+     - 23.1, mean arrival 202.8
+     - r20
    * - compat
      - FF
-     - 209.9
-     - 163.1
-     - 46.8
-     - 15.4, mean arrival 173.6
-     - r19
+     - 214.2
+     - 160.0
+     - 54.3
+     - 22.0, mean arrival 171.8
+     - r20
    * - limit
      -
      - 350 at SS
@@ -267,9 +268,9 @@ ps at full SS on its own extraction, which prices the lines at least width.
      -
 
 Insertion, skew and port skew meet their limits on this layout. The latest
-sink at SS is a bank write-data register behind its clock gate copy, in the
-central band. The falling edge, on which the lockup latches act, arrives
-up to 338.5 ps at SS.
+sink at SS is a write-data register of bank 4 behind its clock gate copy.
+The falling edge, on which the lockup latches act, arrives up to 345.8 ps at
+SS.
 
 Port timing
 -----------
@@ -334,14 +335,14 @@ so the constraints take that path off the outputs, and an assertion at each
 port register checks it in simulation. ``ring_rst_n`` and its synchronizer
 gate ``ring_out_valid`` within one ring period in the same way.
 
-The flow's final timing on run ``r19`` meets every setup and hold check in
-the three modes at SS and FF: setup +32.5 ps (full SS) and hold +24.5 ps
-(shift FF) at the worst. Sign-off timing reads setup +43.1 ps (``fab_out_tready``
-into ``u_fabric_out.stored_q[0]``, full SS), and hold met in every mode and
-corner but shift at FF, where 166 paths from ring registers into core
-synchronizers read down to -27.8 ps, because its extraction has clk_core
-arrive up to 59 ps late. The flow's timing reads +33.6 ps on the worst of
-them.
+The flow's final timing on run ``r20`` meets every setup and hold check in
+the three modes at SS and FF: setup +2.6 ps (full SS) and hold +17.0 ps
+(full FF) at the worst. Sign-off timing reads setup +0.1 ps
+(``fab_in_tvalid`` into a fabric-in clock gate, full SS), and hold met in
+every mode and corner but shift at FF, where 167 paths from ring registers
+into core registers read down to -36.0 ps, because its extraction has
+clk_core arrive up to 65 ps late. The flow's timing reads +36.2 ps on the
+worst of them.
 
 Frames and alignment
 --------------------
@@ -483,11 +484,11 @@ core tree.
 The clock mux's own flops are outside the chains by design. Each reset and
 power-on synchronizer pair shifts as a scan cell of its own, through a gate on
 its first stage's D pin, since the kit has no scan flop with asynchronous set
-and reset. In run ``r19`` the chains hold 1,421 to 1,422 flops each, every
+and reset. In run ``r20`` the chains hold 1,422 to 1,423 flops each, every
 register but the clock mux's own is in a chain, and every chain shifted its
 pattern in a simulation of the routed netlist. Each chain opens and ends on
 clk_core's registers, with its ring registers, where it has any, in one run
-between two lockup latches (nine latches in all); chain 3 opens on the ring
+between two lockup latches (15 latches in all); chain 3 opens on the ring
 clock's reset synchronizer pair beside the test pins.
 The flow writes the order of each chain to a chain file, which is not among
 the hand-off views.
@@ -503,9 +504,9 @@ level, so the chip adds its own drop from the bumps to the M9 pins on top.
 =======================  =====================  =======  =====
 figure                   result                 limit    run
 =======================  =====================  =======  =====
-static IR drop, VDD      0.63%                  2.5%     r19
-static IR drop, VSS      0.63%                  2.5%     r19
-power at full rate       207.2 mW               none     r19
+static IR drop, VDD      0.63%                  2.5%     r20
+static IR drop, VSS      0.63%                  2.5%     r20
+power at full rate       206.6 mW               none     r20
 =======================  =====================  =======  =====
 
 The power figure is that of the sign-off power check at the full rate, with
@@ -520,11 +521,11 @@ Hand-off views
 view-check`` holds the timing models and the abstract against the layout.
 The LEF abstract and the nine timing models, compressed, are kept in the
 repository under ``views/``, and sign-off compares them with the ones that it
-rebuilds. The other views are build products. On run ``r19`` the check
-compared 1,008 figures with nine misses. In six the model is the more
-pessimistic, with up to 6 ps more hold at ``ring_in_valid`` in shift. In
-three, the falling hold of ``ring_in_data[0]`` at TT, the model asks for
-1.3 ps less hold than the block needs.
+rebuilds. The other views are build products. On run ``r20`` the check
+compared 1,008 figures with five misses, all at the falling setup of
+``scan_in[0]``, where the model asks for up to 1.5 ps more than the block
+needs. The models leave out the core reset synchronizer's clock arc to the
+valid, ready and credit outputs, which the constraints hold false.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +557,7 @@ clock driver is not counted twice.
 Not checked
 -----------
 
-- Run ``r19`` is not signed off: the sign-off extraction misprices its wide
+- Run ``r20`` is not signed off: the sign-off extraction misprices its wide
   clock wires, and its port skew and shift hold at FF rest on the flow's
   extraction. No release run was made on it. Release 1.0 (run ``r18``)
   passed the sign-off command and missed the insertion limit.
@@ -567,7 +568,7 @@ Not checked
 - Scan capture with ``scan_en`` low was never simulated.
 - The IR figure is static only. Drop from the bumps to the M9 pins, and the
   bump plan itself, belong to the chip.
-- Sign-off DRC ran on 190 of the die's 946 windows (run ``r19``), and
-  281,277 markers in 14 rules that stock blocks break too were not judged.
+- Sign-off DRC ran on 190 of the die's 946 windows (run ``r20``), and
+  286,329 markers in 13 rules that stock blocks break too were not judged.
   Sign-off LVS traced the metal and vias to the cells' pins, with the SRAMs
   as their LEF pins, and extracted no device.

@@ -267,6 +267,16 @@ given for the full and compat modes; shift mode is listed where it failed.
      - passed on 190 of 946 windows (sign-off)
      - 49,434 with SRAMs (routed)
      - r19.rst
+   * - r20
+     - 6b9610e
+     - mended ring crossings and port enables; routed, ECO, GDS, whole sign-off at e520e03 (SIGNOFF FAIL on clocks: port skew at full rate and, by 0.35 ps, at compat SS; hold open in shift FF; all from the sign-off extraction's pricing of the wide rule)
+     - +0.1 / +120.1 (sign-off); flow report +2.6 / +122.0
+     - 0 / 0 (sign-off)
+     - flow report +17.0 full, +17.0 compat, +17.3 shift (FF); sign-off -36.0 shift FF
+     - 47,310 (global), 0 markers after detailed routing
+     - passed on 190 of 946 windows (sign-off)
+     - 50,058 with SRAMs (routed)
+     - r20.rst
    * - bank_count
      - 3d64369
      - synthesis only, at NUM_BANKS 6, 7 and 8

@@ -235,3 +235,25 @@ looked for. The clk_core latency that the models give, without derates, is
 287.30 ps at full SS, 285.92 ps at compat SS and 313.12 ps in shift at SS,
 equal to the block's. The abstract's size and all 3,331 pins agree with the
 DEF.
+
+Run r20
+-------
+
+``make views`` on run ``r20`` (commit e520e03) wrote models whose
+clock-to-output time at every valid, ready and credit output took the core
+reset synchronizer's release: ``make view-check`` compared 1,008 figures
+with 53 misses, 48 of them at those outputs with the model up to 842 ps
+late (``link1_rx_credit`` at full SS: 1,290.02 ps against 447.60 ps). The
+path is false in the mode constraints, since the port registers are clear
+whenever the synchronizer's output falls, but the model writer keeps no
+exception. The model sessions of ``flow/views.tcl`` now disable that
+flop's clock arc (commit 4c6d2bd), and the check compares 1,008 figures
+with five misses, all the setup of ``scan_in[0]`` falling, where the model
+is 1.31 to 1.54 ps the more pessimistic::
+
+  MISS  full SS scan scan_in[0] setup fall  model -47.94  block -49.48  difference +1.54
+
+The ``ring_in_data[0]`` and ``ring_in_valid`` misses of run ``r19`` are gone.
+The clk_core latency that the models give, without derates, is 295.63 ps at
+full SS, equal to the block's. The abstract equals the kept
+``views/xch.lef``, and all 3,331 pins agree with the DEF.
