@@ -405,7 +405,10 @@ power-on sequence is:
 #. Release ``ring_rst_n``, then read STATUS0 until a read is answered. Busy
    stays high while ``core_rst_n`` is low, so it is not waited for here.
 #. Write CONFIG with the initial credit and ``rx_lag``, and read CONFIG back
-   until it shows the value written.
+   until it shows the value written. Since the read of step 2 comes first,
+   the write's header is not the first word that the node takes after the
+   ring reset, and the write then reaches the core in time whatever the
+   synchronizers do (*Babaxa-XCH interface*, Resets).
 #. Release ``core_rst_n``. For the first 19 clk_core cycles after it rises,
    the block takes no flit, beat or ring command, and neither the block nor
    the link layer nor the fabric sends a flit, beat or credit. The RTL holds
@@ -418,8 +421,8 @@ power-on sequence is:
 The interface gives no minimum length for the power-on reset or for
 ``core_rst_n`` alone. Run ``xprop`` held both resets for 50 ns with every
 clock running. A ring reset alone clears CONFIG but not the core's copy, so
-the frames run on, and CONFIG is written again before the next core reset. A
-new CONFIG takes effect only at a core reset.
+the frames run on, and CONFIG is written again before the next core reset, as
+in steps 2 and 3. A new CONFIG takes effect only at a core reset.
 
 Rate switch
 -----------

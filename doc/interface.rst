@@ -565,19 +565,40 @@ handshake sees a toggle that only one side's reset made. A command is
 therefore executed at most once whatever the reset timing.
 
 CONFIG reaches the core by a handshake of its own, which only the ring reset
-clears, so a CONFIG write reaches the core's staging copy within two clk_ring
-cycles also while the core is in reset. The core's working copy, which holds
-the initial credit and ``rx_lag`` that the core uses, follows the staging copy
-during the internal core reset, up to the 19th clk_core edge after
-``core_rst_n`` rises, and is kept from then until the next core reset. The
-credit counters load the staging copy at the same edges, so they start from
-the credit that the working copy keeps. A CONFIG write that the controller has
-read back before it releases ``core_rst_n`` is therefore always taken, and a
-CONFIG write at any other time takes effect at the next core reset. Ring
-registers hold CONFIG across a core reset. A ring reset clears every ring
-register, CONFIG and the staging copy included, but not the working copy, so a
-running core is not disturbed, and CONFIG is written again before the next
-core reset.
+clears, so a CONFIG write reaches the core's staging copy also while the core
+is in reset. It gets there within five clk_ring cycles and four clk_core
+cycles of the clk_ring edge that takes its data word. The ring half sends a
+value only once the core has acknowledged the one before, and after a ring
+reset only once its handshake reset has ended. It sends its first value at
+the latest at the fifth clk_ring edge after the data word of a write whose
+header is the first word that the node takes after the ring reset, and that
+write is the worst case. Any other write, one that meets an earlier CONFIG
+still in flight included, gets there within four clk_ring cycles and four
+clk_core cycles. These bounds, counted from the RTL's registers, allow one
+late edge for each synchronizer on the way; where each resolves at its first
+edge they are three clk_ring cycles and three clk_core cycles.
+
+The core's working copy, which holds the initial credit and ``rx_lag`` that
+the core uses, follows the staging copy during the internal core reset, up to
+the 19th clk_core edge after ``core_rst_n`` rises, and is kept from then until
+the next core reset. The credit counters load the staging copy at the same
+edges, so they start from the credit that the working copy keeps. A read of
+CONFIG answers the controller at the third clk_ring edge after the write's
+data word at the earliest, and the 19th clk_core edge after ``core_rst_n``
+rises comes more than 18 clk_core cycles after its release. From the data
+word to that edge there are therefore more than three clk_ring cycles and 18
+clk_core cycles, 46.0 ns at full rate, which covers four clk_ring cycles and
+four clk_core cycles (43.6 ns) but not five clk_ring cycles and four clk_core
+cycles (53.6 ns).
+A CONFIG write that the controller has read back before it releases
+``core_rst_n`` is therefore always taken unless its header is the first word
+that the node takes after a ring reset; the power-on sequence in
+*Babaxa-XCH integration notes*, Resets, reads STATUS0 before it writes
+CONFIG, so its write is never that word. A CONFIG write at any other time takes
+effect at the next core reset. Ring registers hold CONFIG across a core
+reset. A ring reset clears every ring register, CONFIG and the staging copy
+included, but not the working copy, so a running core is not disturbed, and
+CONFIG is written again before the next core reset.
 
 After ``core_rst_n`` rises, the block takes no flit, beat or ring command for
 the first 19 clk_core cycles (two synchronizer stages, 16 cycles and a
