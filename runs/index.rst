@@ -269,7 +269,7 @@ given for the full and compat modes; shift mode is listed where it failed.
      - r19.rst
    * - r20
      - 6b9610e
-     - mended ring crossings and port enables; routed, ECO, GDS, whole sign-off at e520e03 (SIGNOFF FAIL on clocks: port skew at full rate and, by 0.35 ps, at compat SS; hold open in shift FF; all from the sign-off extraction's pricing of the wide rule)
+     - mended ring crossings and port enables; routed, ECO, GDS, whole sign-off at e520e03 (SIGNOFF FAIL on clocks: port skew at full rate and, by 0.35 ps, at compat SS; hold open in shift FF; all from the sign-off extraction's pricing of the wide rule) and at 672b154 with the compat item pending (SIGNOFF OPEN: slack and clocks)
      - +0.1 / +120.1 (sign-off); flow report +2.6 / +122.0
      - 0 / 0 (sign-off)
      - flow report +17.0 full, +17.0 compat, +17.3 shift (FF); sign-off -36.0 shift FF

@@ -126,8 +126,7 @@ stages read 55.3 and 66.9 ps, as on run ``r19``. The flow's timing reads
 +36.2 ps on that path. The port skew of the compatibility rate at SS, which
 passed on run ``r19``, now misses by 0.35 ps, with the same early register
 as the full rate's. That item was not in ``signoff/pending`` during the run
-and has been added since as a fault of the command, so the verdict of a
-whole run with the present list was not seen. The project's clock check
+and was added after it as a fault of the command. The project's clock check
 reads 26.1 ps at SS on the flow's extraction.
 
 Every other check passed: crossings (the reset item now mended), the
@@ -141,14 +140,38 @@ writer took the false path from the reset synchronizer's release. The models
 were written again without that arc (commit 4c6d2bd, ``runs/views.rst``).
 The sign-off ``rebuilt`` check was run again on them alone and passed.
 
+Second whole sign-off
+---------------------
+
+``make signoff`` was run again from commit 672b154 with a clean working tree
+(on the same build, ``-j 6``, 121 minutes; two documents changed during the
+run, commit 95516a3), with the compatibility-rate port skew
+listed as pending and every ``tool:`` row tried again under sign-off 1.6d.
+Every own check passed, every figure repeated the first run's (the record
+``runs/signoff.csv`` was written again unchanged), and the verdict was::
+
+    OPEN  slack        71 of 72 items passed, 1307 s
+          fail hold/shift/FF: -0.03598 ns (at least 0), u_ring.config_hold[10]$_DFFE_PP_/QN to u_ring.config_staged[10]$_SDFFE_PP0P_/D; 167 of 50841 endpoints miss [open: tool: ...]
+    OPEN  clocks       20 of 24 items passed, 7218 s
+          fail port_skew/full/SS/clk_core: 0.057491 ns (at most 0.044445) ...; 561 of 5806 port registers over [open: tool: ...]
+          fail port_skew/full/TT/clk_core: 0.055617 ns (at most 0.044445) ...
+          fail port_skew/full/FF/clk_core: 0.055097 ns (at most 0.044445) ...
+          fail port_skew/compat/SS/clk_core: 0.057491 ns (at most 0.05714) ...; 6 of 5806 port registers over [open: tool: ...]
+    SIGNOFF OPEN xch (not signed off): 29 passed; open: slack, clocks; not applicable: antenna, levels, record
+
+The ``tool:`` rows read as before, so the extraction fault stands. Run
+``r20`` is not signed off.
+
 What was not checked
 --------------------
 
-- No release run was made on this layout, and no whole sign-off run with
-  the compatibility-rate port skew listed as pending.
-- The whole run was made in the working tree, not in a clean checkout. The
-  layout was rebuilt from the RTL by ``make gds`` (the stages repeat exactly
-  at a fixed thread count), and the models were rewritten after the run.
+- No release run was made on this layout; with items open it could not
+  pass.
+- Both whole runs used the build of ``make gds`` at 7fd298b, not a build
+  made afresh in a clean checkout (the stages repeat exactly at a fixed
+  thread count). The first was made in the working tree before the models
+  were rewritten; the second from commit 672b154 with a clean working tree,
+  on the rewritten models.
 - The scan, stitch and ECO changes were made for this layout alone and were
   not tried on run ``r19``.
 - The SRAM clock lead was not read again.
